@@ -1,0 +1,121 @@
+# =============================================================================
+# Makefile: amo_proxy build, flow and sign-off
+# =============================================================================
+
+TOP        := amo_proxy
+BUILD      := build
+THREADS    ?= 8
+SIGNOFF    ?= signoff
+PYTHON     ?= python3
+SHELL      := /bin/bash
+
+RTL_FILES   := $(shell cat rtl/rtl.f)
+MODEL_FILES := $(wildcard models/*.sv)
+SDC_FILES   := sdc/amo_proxy_func.sdc sdc/amo_proxy_shift.sdc
+FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/setup.tcl
+
+STAMPS := $(BUILD)/stamps
+SYN    := $(BUILD)/synth
+PNR    := $(BUILD)/pnr
+
+# tool commands and their options
+include tools/tools.mk
+
+.PHONY: all test ci sim synth floorplan place cts route final eco eqcheck \
+        check-floorplan early signoff views model clean FORCE
+
+all: final
+
+# -----------------------------------------------------------------------------
+# Content stamps: a stage is redone when its inputs' content changes
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/synth.sum: FORCE
+	@scripts/stamp $@ $(RTL_FILES) tools/synth.tcl sdc/amo_proxy_func.sdc
+
+$(STAMPS)/floorplan.sum: $(SYN)/$(TOP).v FORCE
+	@scripts/stamp $@ $(SYN)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl $(SDC_FILES)
+
+$(STAMPS)/place.sum: $(PNR)/2_floorplan.odb FORCE
+	@scripts/stamp $@ $(PNR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+
+$(STAMPS)/cts.sum: $(PNR)/3_place.odb FORCE
+	@scripts/stamp $@ $(PNR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
+
+$(STAMPS)/route.sum: $(PNR)/4_cts.odb FORCE
+	@scripts/stamp $@ $(PNR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
+
+$(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
+	@scripts/stamp $@ $(PNR)/5_route.odb $(FLOW_COMMON) flow/final.tcl
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+test: ci
+
+ci:
+	bash .ci/run
+
+sim:
+	$(SIMULATE_BENCH)
+
+model:
+	$(MAKE) -C model
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(SYN)/$(TOP).v
+
+$(SYN)/$(TOP).v: $(STAMPS)/synth.sum
+	mkdir -p $(SYN)
+	$(SYNTHESIZE)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+floorplan: $(PNR)/2_floorplan.odb
+place: $(PNR)/3_place.odb
+cts: $(PNR)/4_cts.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.odb
+
+$(PNR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	mkdir -p $(PNR)
+	$(call RUN_LAYOUT,floorplan)
+
+$(PNR)/3_place.odb: $(STAMPS)/place.sum
+	$(call RUN_LAYOUT,place)
+
+$(PNR)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call RUN_LAYOUT,cts)
+
+$(PNR)/5_route.odb: $(STAMPS)/route.sum
+	$(call RUN_LAYOUT,route)
+
+$(PNR)/6_final.odb: $(STAMPS)/final.sum
+	$(call RUN_LAYOUT,final)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+eqcheck: $(PNR)/3_place.odb
+	$(PROVE_EQUAL)
+
+check-floorplan: $(PNR)/3_place.odb
+	$(call RUN_LAYOUT_CHECK,scripts/check_floorplan.tcl)
+
+early: $(PNR)/3_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
+
+signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

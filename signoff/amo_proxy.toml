@@ -1,0 +1,59 @@
+# =============================================================================
+# amo_proxy.toml: sign-off configuration of the flat block
+# =============================================================================
+
+include = "signoff/amo_proxy.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/amo_proxy.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/amo_proxy_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/amo_proxy_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan, added by the layout
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "edge port reset, asserted asynchronously and released through reset_sync"
