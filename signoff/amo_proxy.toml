@@ -57,3 +57,16 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from   = ["rst_n"]
 reason = "edge port reset, asserted asynchronously and released through reset_sync"
+
+# -----------------------------------------------------------------------------
+# Power: each SRAM counted at its full-rate figure (estimate)
+# -----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
+
+[power.macro_mw]
+fakeram7_64x256 = 3.0
+fakeram_256x64  = 3.0
+fakeram7_256x32 = 3.0

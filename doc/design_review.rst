@@ -1,0 +1,213 @@
+========================
+amo_proxy: Design Review
+========================
+
+The block plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's hazards) and recomputed its budgets. Each fault that
+they could show with a failing case is listed below, and the plan was fixed
+for each one.
+
+The last column names the testbench run, Murphi model or flow check that is
+planned to cover the case.
+
+1. First review
+===============
+
+The first review of the plan found the twelve faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 36 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Atomic A owns slot 3 for line X, and B waits on its chain. A's read
+       returns ``host_rsp_error``, so no write follows. The slot was released only by
+       a write acceptance, so B never woke, and after ``LOCKS`` such errors
+       allocation stalled for good.
+     - high
+     - An error response releases the slot as a write acceptance does and
+       issues the head waiter's locked read. Both Murphi models include read
+       errors.
+     - ``+test=errors``, ``model/messages.m``, ``model/pipeline.m``
+   * - 2
+     - The fabric returns completion credits in the first cycles after reset,
+       while the block is in its synchronizer or its sweep. The pulses were
+       dropped, so the first completion could not leave, and the block hung once
+       the completion FIFO filled.
+     - high
+     - ``cpl_credit`` is counted from the first cycle after the synchronized
+       reset releases, the sweep included. The fabric may pulse it from the
+       third cycle after ``rst_n`` rises.
+     - ``+test=reset``
+   * - 3
+     - A reset of the block alone with 32 reads outstanding left lines locked
+       at the host, let a stale tag-0 response pass as a new atomic's data
+       after the sweep, and left the fabric holding 104 credits for a 64-packet FIFO.
+       Registered valid and ready outputs were still high at the reset edge,
+       so one more transfer completed.
+     - high
+     - ``rst_n`` is the edge port's reset and also resets the fabric link end
+       and the host port controller, which drop credits, locks and pending
+       responses. Valid, ready and credit outputs are gated with the
+       synchronized reset.
+     - ``+test=reset``
+   * - 4
+     - Distinct lines at full rate and L = 56. Atomic k is allocated in cycle
+       2k, and its response reads operand and context in cycle 2k + 58, the
+       allocation cycle of atomic k + 29. Each atomic collided on CTX0, CTX1
+       or an operand bank, costing the full rate or the one cycle of slack.
+     - high
+     - A write buffer in front of each of these macros takes the allocation
+       write and drains in a free cycle, compared by tracker ID on each read.
+       Response-path reads keep their fixed cycle.
+     - ``+test=workload``, ``+test=latency_sweep``
+   * - 5
+     - A read-data-to-write latency of 7 meets the specified limit but holds
+       a slot 1 + 56 + 7 + 1 = 65 cycles, so 32 slots give 2.03 cycles per
+       atomic.
+     - medium
+     - The latency is planned at 5 and at most 6.
+     - ``+test=workload``, with w measured on each atomic
+   * - 6
+     - Slot 7 is valid for line X when reset falls. Its clock gate opened
+       only on allocation or release, so the reset value was not clocked in,
+       and the first atomic to X after reset waited behind a discarded owner.
+       Gating slots and configuration would also have needed 60 to 110
+       gates, too many branches to balance within the skew target.
+     - high
+     - About 16 gates, only on wide data registers without reset, each placed
+       by script beside its registers and balanced. Valid bits, state,
+       pointers and configuration stay on ungated flops.
+     - ``+test=reset``, four-state reset simulation, clock report
+   * - 7
+     - West link registers at 270 ps and east host registers at 350 ps meet
+       the 80 ps skew target, but their mean is 326 ps. The west group is
+       56 ps early, which breaks the rule that port registers sit within
+       30 ps of their mean arrival.
+     - medium
+     - The port registers form one clock group balanced within 30 ps of a
+       common arrival.
+     - clock report, sign-off clock check
+   * - 8
+     - Root, two repeaters, a tap branch, a clock gate and two levels to the
+       northeast corner sum to about 355 ps at SS in RVT, and 373 ps with the
+       5% late derate, over the 350 ps cap.
+     - medium
+     - Clock buffers, repeaters and gates are LVT, SLVT where needed, with
+       130 ps for the trunk and 170 ps below a tap.
+     - clock report at SS, SLVT share check
+   * - 9
+     - CNT does a read-modify-write per completion, which fills its port at
+       one completion every two cycles. A configuration counter read waited
+       until traffic stopped, or cost about 32 packet slots that the link
+       does not recover.
+     - medium
+     - Configuration completions make no counter update, so each
+       configuration packet frees the pair that its counter access uses. A
+       four-entry queue holds displaced updates.
+     - ``+test=config``
+   * - 10
+     - All requesters hit one line. The free cache runs dry, refills and
+       appends fill LNK, and a wake read could wait some 450 cycles. With one
+       waiter left, an append in the release cycle wrote the word that the
+       wake reads, linking the new request behind an entry that had left the
+       chain.
+     - medium
+     - LNK has a fixed priority (wake, append, refill and spill). A one-waiter
+       chain empties in the slot registers, and an append in that cycle sets
+       head and tail without an LNK write.
+     - ``model/pipeline.m``, ``+test=hotline``
+   * - 11
+     - The fabric withholds completion credits and the completion FIFO fills.
+       The next result's line can wait in WRL, but its original value had no
+       store, so either the host lock was held as long as the fabric chose,
+       or the completion was lost.
+     - medium
+     - The original value goes straight to the completion builder when there
+       is room, and otherwise into the atomic's operand entry until room
+       returns. The free list spreads consecutive entries over the four
+       operand banks.
+     - ``+test=backpressure``
+   * - 12
+     - A fake RAM has its read data at the bottom of its pin edge and its
+       address and clock at the top. A south-row macro placed R0 or MY has its
+       data pins at the closed end of the pin channel, which must then carry
+       1,036 nets over 705 tracks.
+     - medium
+     - The south row is placed MX and R180, the north row R0 and MY.
+     - ``scripts/check_floorplan.tcl``
+       (macro orientation)
+
+2. Second review
+================
+
+The fixes of the first review changed the architecture, so the revised plan
+was reviewed again in the same way. The five faults below lie in the
+mechanisms that those fixes added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 36 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Line X has waiters A and B. B's append, which writes B into LNK at A,
+       loses the LNK port to another slot's wake read and is held. In the
+       next cycle X's owner releases, the wake reads A's pointer from the
+       macro and gets the old value, so B drops out of the chain and its
+       read is not issued.
+     - high
+     - The held LNK write is compared by address with each LNK read and
+       forwarded. The pipeline model is sized to two slots and five requests,
+       enough to reach this case.
+     - ``+test=random`` (few lines), ``model/pipeline.m``
+   * - 14
+     - In one cycle slot 4's write is accepted and slot 9's read returns an
+       error. Both slots release, but LNK serves one wake read per cycle, so
+       one head waiter is not woken, or its slot is freed under it.
+     - high
+     - Each slot has a pending-release bit, and one release is carried out
+       per cycle, write acceptances first. A pending slot is still held for
+       conflict checks and appends.
+     - ``+test=errors``
+   * - 15
+     - The completion FIFO is full. Tracker ID 72 saves its original value
+       into OPQ1 in the cycle in which the response of tracker ID 100 reads
+       its operand from OPQ1 at its fixed cycle. One access loses, so the ALU
+       gets a wrong operand or the saved value is dropped.
+     - high
+     - Original-value writes go through the bank's write buffer behind the
+       allocation writes. The buffer has two entries and forwards the
+       youngest match, and ALU stage 2 or the allocation waits while it is
+       full.
+     - ``+test=backpressure``
+   * - 16
+     - The completion FIFO stays almost full. Each place that opens goes to
+       the result coming straight from the ALU, so a saved completion waits
+       for as long as new traffic keeps arriving.
+     - medium
+     - While any completion is saved, new results are saved too, and saved
+       completions are served in the order they were saved.
+     - ``+test=backpressure``
+   * - 17
+     - After a long back-pressure, saved completions and new results leave
+       one per cycle, and each needs a two-cycle CNT read-modify-write. The
+       four-entry counter queue fills after about eight cycles, and the next
+       update has nowhere to go.
+     - high
+     - A counter-queue entry is reserved before a counted completion is
+       accepted. Without one, results are saved as if the completion FIFO
+       were full, and requests that would complete with UR wait at ingress.
+     - ``+test=backpressure``, ``+test=config``

@@ -1,0 +1,435 @@
+=====================================
+amo_proxy: Block Implementation Plan
+=====================================
+
+The remote atomics proxy sits in each of the 32 edge ports of the
+memory-fabric switch. Remote hosts send PCIe-style AtomicOps (FetchAdd and
+Swap at 32 or 64 bits, CompareSwap at 32, 64 or 128 bits) on a 256-bit
+credited request link. The block locks the target cache line with a locked
+read on the 512-bit local-host interface, computes the new value in eight
+64-bit ALU lanes that span the line, writes the line back with byte enables,
+which releases the lock, and returns the original value on a 256-bit credited
+completion link. In-band configuration packets set eight address windows, the
+lock limit and per-requester counters. Ports, packets, registers and the
+outcome wherever requests meet are specified in *amo_proxy: Interface and
+Register Specification*.
+
+The block is one synchronous clock domain at 1.0 GHz, implemented flat in
+ASAP7 as ``amo_proxy`` with 16 SRAM macros and about 50,000 standard cells
+(estimate), of which about 10,000 are flops. It tracks up to 256 requests and
+holds ``LOCKS`` locked sequences in flight, planned at 32 and allowed from 24
+to 48.
+
+1. Units and pipeline
+=====================
+
+The block has six units and a top, one module per file: ingress decode and
+allocation (``amo_ingress``), conflict check (``amo_conflict``), issue
+sequencer (``amo_issue``), ALU array (``amo_alu``), completion builder
+(``amo_completion``) and configuration (``amo_config``). SRAMs, clock gates
+and the reset synchronizer sit behind the wrappers ``mem_64x256``,
+``mem_256x64``, ``mem_256x32``, ``clock_gate`` and ``reset_sync``.
+
+1.1 Request stages
+------------------
+
+A request is popped from the request FIFO into the header register, decoded
+and window-checked, and then conflict-checked and allocated in one cycle. A
+decode or window failure completes with UR and takes no slot. The conflict
+check compares the line address with all ``LOCKS`` slot addresses, ORs the
+matches and decides the stall in the cycle of the allocation, so a same-line
+request in the next cycle already sees the new slot. A miss takes a free slot
+and tracker ID, and its locked read, tagged with the slot, leaves in the next
+cycle. A hit joins the slot's waiter chain. Allocation stalls while all slots
+are taken or ``LOCK_LIMIT`` is reached.
+
+Allocation writes to CTX0, CTX1 and the operand banks pass through a write
+buffer in front of each macro (one entry for CTX0 and CTX1, two for each
+operand bank). The buffer drains in the macro's next free cycle and is
+compared by tracker ID on each read.
+
+1.2 Response stages
+-------------------
+
+The read-data-to-write latency w is planned at 5 cycles and must not exceed 6
+without completion back-pressure or ``host_wr_ready`` low. The specification
+allows 7, but the slot budget of section 3 has one cycle of slack. The depth
+is fixed in the RTL rather than left to retiming (*Synthesis-Stage
+Optimization: Timing Optimization Strategies in Logic Synthesis*, section
+4.2). The stages are listed below, counted from the response.
+
+=====  =======================================================================
+Cycle  Step
+=====  =======================================================================
+0      Response accepted at the host port
+1      Port register. Line written to RDL, operand and CTX0 context read.
+2      Operand and context registered, lanes selected
+3      ALU stage 1 (add, compare)
+4      ALU stage 2 (merge into the line, byte enables, original value)
+5      Write request at the port
+=====  =======================================================================
+
+The response-path reads keep their fixed cycle. A line that meets a busy ALU
+waits in RDL, and a result that meets a busy write channel waits in WRL, so
+``host_rsp_ready`` is low only in reset and the initialization sweep.
+
+1.3 Release and wake
+--------------------
+
+The acceptance of the write releases the slot, whether or not the completion
+has room. A read response with ``host_rsp_error`` releases it in the same way,
+and the atomic completes with CA. If the slot has waiters, the head of the
+chain becomes the owner and its read is issued without a new conflict check.
+Otherwise the slot is freed. When a release and a same-line allocation fall in
+one cycle, the slot passes to the new request instead of being freed, and an
+append in the cycle of a wake is kept in the same way. A chain with one waiter
+empties in the slot registers, and an append in that cycle sets head and tail
+without an LNK write. LNK serves one wake read per cycle, so each slot has a
+pending-release bit and one release is carried out per cycle, write
+acceptances first. A pending slot is still held for conflict checks and
+appends.
+
+1.4 Completion
+--------------
+
+The completion builder takes the original value from ALU stage 2 when the
+completion FIFO has room and a counter-queue entry is reserved for it.
+Otherwise the value is saved in the atomic's operand entry, whose operands are
+no longer needed, and read back once room, credit and a queue entry are
+available. While any completion is saved, new results are saved too, and
+saved completions leave in the order they were saved. A full completion FIFO
+therefore fills the tracker and stops intake, but does not hold a host lock.
+Original-value writes go through the operand bank's write buffer behind the
+allocation writes, and a read takes the youngest matching entry. A full
+buffer holds ALU stage 2 or the allocation.
+
+2. Memories
+===========
+
+Each SRAM is a single-port ASAP7 fake RAM with whole-word writes and one
+access per cycle. The macros and their accesses per atomic at full rate are
+listed below.
+
+============  ===============  ============================  ===========================
+Macro         Cell             Use                           Accesses
+============  ===============  ============================  ===========================
+RQF0, RQF1    fakeram7_64x256  request FIFO, 64 packets      1 write, 1 read each
+CPF0, CPF1    fakeram7_64x256  completion FIFO, 128 entries  1 write, 1 read
+OPQ0 to OPQ3  fakeram7_64x256  operands, saved originals     1 write, 1 read (2 if saved)
+RDL0, RDL1    fakeram7_64x256  held read lines by slot       1 write, 1 read if the line waits
+WRL0, WRL1    fakeram7_64x256  write lines by slot           1 write and 1 read if the write waits
+CTX0          fakeram_256x64   issue context                 1 write, 1 read
+CTX1          fakeram_256x64   completion context            1 write, 1 read
+LNK           fakeram7_256x32  free list, waiter chains      hot lines only
+CNT           fakeram7_256x32  per-requester counters        1 read, 1 write
+============  ===============  ============================  ===========================
+
+RQF0 holds headers and RQF1 payloads, so a header push overlaps a payload pop
+and the reverse. CPF0 and CPF1 hold even and odd entries. The operand bank is
+chosen by tracker ID bits 7:6. RDL0 and RDL1, like WRL0 and WRL1, hold bits
+255:0 and 511:256 of a line. One next pointer per tracker entry serves both
+the free list and the waiter chains. A cache of 16 free tracker IDs in flops
+keeps LNK idle in distinct-line traffic, and the free list puts consecutive
+entries in different operand banks. On a hot line LNK is busy each cycle. Its
+port has a fixed priority (wake read, then append write, then free-list refill
+and spill), and the loser waits in a one-entry register. A held LNK write is
+compared by address with each LNK read and forwarded, so a wake does not read
+a pointer that an append has yet to write.
+
+CNT does one read-modify-write per atomic completion, which fills its port at
+full rate. Configuration completions make no counter update, so a
+configuration packet frees the pair of accesses that its counter read or
+clear needs. A four-entry queue holds the updates that such an access
+displaces. A counted completion is accepted only with a queue entry reserved.
+Without one, results are saved as for a full completion FIFO, and requests
+that would complete with UR wait at ingress. After reset a 256-cycle sweep
+builds the free list in LNK and clears CNT.
+
+3. Throughput and sizing
+========================
+
+A packet takes two flits, so the request link sets the full rate of one atomic
+every 2 cycles. A lock slot is held for a + L + w + r cycles, where a is
+allocation to read request at the port (planned 1), L the host read latency,
+w read data to write request (planned 5) and r write acceptance to reuse of
+the slot (planned 1). With one allocation every 2 cycles, (a + L + w + r) / 2
+slots are in use, so the full rate needs a + L + w + r ≤ 2 × ``LOCKS``. At
+``LOCKS`` = 32 and L = 56 this leaves a + w + r ≤ 64 − 56 = 8. The plan uses
+1 + 5 + 1 = 7, which keeps one cycle and holds the full rate up to L = 57. A
+w of 7, which the latency limit alone would allow, holds a slot
+1 + 56 + 7 + 1 = 65 cycles and gives 65 / 32 = 2.03 cycles per atomic.
+
+Atomics to one line serialize at L + w plus the wake, about
+56 + 5 + 1 = 62 cycles at L = 56. ``LOCKS`` = 24 would hold the full rate
+only up to L = 48 − 7 = 41, so the trial synthesis sets ``LOCKS`` within 32
+to 48. If the cell count at 32 is already above 50,000, ``LOCKS`` stays 32
+and the planned size is corrected.
+
+4. Clocking
+===========
+
+4.1 Tree
+--------
+
+The clock enters at the southwest corner, and most loads lie toward the east
+edge. A designed trunk of double-width, double-spacing wires rises on M7 from
+the clock pin to the middle of the band and runs east on M6 to three taps,
+west (x ≈ 50 um), center (x ≈ 135 um) and east (x ≈ 230 um). The tree builder
+works below the taps. Clock buffers, trunk repeaters and clock gates are LVT,
+or SLVT where the insertion needs it, because RVT cells miss the cap on the
+path to the northeast corner. Clock-pin slew stays within 60 ps at TT.
+
+The insertion budget at SS is 130 ps from the pin to a tap (root buffer, two
+repeaters and trunk) plus 170 ps below a tap (branch, clock gate and two
+levels), with 50 ps kept in hand for the 5% late derate (about 15 ps) and
+spread, so 130 + 170 + 50 = 350 ps reaches the cap on insertion to each flop
+and SRAM clock pin. Skew across flops stays within 80 ps. The port registers
+(link, host and scan) form one group within 30 ps of a common arrival, because
+port budgets count from that arrival. The link registers sit near the clock
+entry, so their branch is padded to meet the host registers on the east edge.
+Each clock gate is placed by script beside its registers and balanced as a
+branch of its own.
+
+4.2 SRAM clock offset
+---------------------
+
+A macro's access time far exceeds a flop's clock-to-output, so each SRAM clock
+pin is balanced to arrive an offset d earlier than the flops that exchange
+data with it. The figures below come from the kit's views. The fake RAMs have
+a typical view only, which sign-off derates by 10% instead of the 5% used for
+cells and nets, so all figures that depend on them are estimates.
+
+==============================================  ==========  ==========
+Figure                                          SS, late    FF, early
+==============================================  ==========  ==========
+SRAM clock-to-output, 218 ps typical ± 10%      240 ps      196 ps
+SRAM setup and hold, typical view               50 ps       50 ps
+Flop clock-to-Q (SDFHx1 RVT, 5.76 fF) ± 5%      124 ps      54 ps
+Flop setup                                      36 ps       17 ps
+Flop hold                                       5 ps        3 ps
+Uncertainty, setup and hold                     30 ps       8 ps
+Clock derate below a tap (5% of 2 × 170 ps)     17 ps
+Clock derate below a tap (5% of 2 × 90 ps)                  9 ps
+==============================================  ==========  ==========
+
+An early SRAM clock helps the flop-to-SRAM hold check and the SRAM-to-flop
+setup check, and costs the flop-to-SRAM setup check. The four checks give the
+following slacks and budgets (derated logic and wire delay).
+
+- Flop to SRAM, hold at FF: 54 + d − 50 − 8 − 9 = d − 13 ps.
+- Flop to SRAM, setup at SS: 1000 − 124 − 50 − 30 − 17 − d = 779 − d ps.
+- SRAM to flop, setup at SS: 1000 − 240 − 36 − 30 − 17 + d = 677 + d ps.
+- SRAM to flop, hold at FF: 196 − d − 3 − 8 − 9 = 176 − d ps.
+
+The two setup budgets are equal at d = (779 − 677) / 2 = 51 ps. The plan sets
+**d = 50 ps** (estimate), which gives about 728 ps of logic in each direction,
+37 ps of hold slack into the SRAM without hold buffers and 126 ps out of it.
+The clock report accepts 35 to 65 ps, where the smallest of these margins is
+still 22 ps.
+
+5. Reset, modes and test
+========================
+
+The two modes share the ``clk`` pin. ``func`` runs at 1.0 ns with ``scan_en``
+low, and ``shift`` at 10 ns with ``scan_en`` high. ``rst_n`` is asserted
+asynchronously and released through the two-flop ``reset_sync``. The other
+flops reset synchronously, because no ASAP7 scan flop has an asynchronous
+reset. Valid, ready and credit outputs are gated with the synchronized reset,
+so no handshake completes at the edge where the reset lands. The outcome of a
+reset is specified in *amo_proxy: Interface and Register Specification*,
+section 7.
+
+About 16 clock gates are instantiated through ``clock_gate`` on wide data
+registers that have no reset (line and operand pipeline registers, flit
+registers and lock slot addresses in groups of eight), with ``scan_en`` as the
+test enable. Valid bits, state, pointers and configuration registers stay on
+ungated flops with enables, so the synchronous reset always reaches them. All
+flops except the two synchronizer stages are scan-replaced after the
+floorplan and stitched by location into 16 chains after the first global
+placement, about 625 flops each (estimate).
+
+6. Timing budgets
+=================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, in both modes,
+with 5% early and late derates on cells and nets and 10% on the SRAMs. A
+register-to-register path below one tap keeps 1000 − 124 − 36 − 30 − 17 =
+793 ps of derated logic and wire delay at SS, and a path between taps about
+700 ps when the full 80 ps of skew works against it.
+
+External delays have a minimum of 0 as well as a maximum (*Getting the
+Modifications to Run: Constraint Files and Timing Closure*, section "I/O
+delay constraints") and count from the mean clock arrival of the
+port-register group. The inside budget therefore depends on the clock at the
+port register (*ETM vs. Abstract Model: Key Differences and Practical
+Applications in Hierarchical Design*, section 4.1) and carries skew and
+derate besides delay (*Hierarchical Flow for Large-Chip Back-End Design: Core
+Ideas and Practice*, section 2.2). Each port is registered at the boundary.
+An input keeps the period less the external delay, 30 ps of uncertainty,
+36 ps of setup, 30 ps of group offset and 15 ps of clock derate (5% of about
+300 ps). An output loses the 124 ps clock-to-Q in place of the setup. The
+inside budgets are listed below.
+
+==================  =======  ========  ===========  ============
+Ports               Mode     Outside   Inside, in   Inside, out
+==================  =======  ========  ===========  ============
+``req_*, cpl_*``    func     500 ps    389 ps       301 ps
+``host_*``          func     400 ps    489 ps       401 ps
+``scan_*``          shift    4 ns      5,889 ps     5,801 ps
+==================  =======  ========  ===========  ============
+
+The link and host ports keep their budgets in ``shift``. With a minimum
+external delay of 0, an input needs at least 3 + 8 + 30 + 8 = 49 ps from pin
+to register at FF for hold, the last term being 5% of about 160 ps of
+insertion at FF. The 797 inputs are the main users of hold buffers, and two
+delay cells on each would take about 1.3% of the cell area against the limit
+of 10%. SLVT cells are held to 25% of all cells.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle, 1.6:1 with the long side horizontal, set from a
+starting utilization of 54% (macros and cells over the core). From the LEF
+views the macros take 12 × 33.25 × 46.8 + 2 × 16.72 × 42.0 +
+2 × 8.36 × 42.0 = 18,673 + 1,404 + 702 = 20,780 um². The cell area is estimated as 10,000
+scan flops at 0.36 um² plus 40,000 other cells at about 0.085 um², or
+7,000 um². The core is then (20,780 + 7,000) / 0.54 = 51,440 um², and at
+1.6:1 it measures √(1.6 × 51,440) = 286.9 um by 179.3 um, on the placement
+grid 286.902 um (5,313 sites) by 179.28 um (664 rows). These are planning
+estimates. The outline frozen in the locked limits at RTL freeze replaces
+them, and if the plan does not fit at 54%, the floorplan changes and the
+utilization stays.
+
+7.2 Regions
+-----------
+
+A center band carries the west-to-east data flow between a north and a south
+macro row. The regions are listed below.
+
+=========================  ===================================================
+Region                     Contents
+=========================  ===================================================
+West edge, band height     link pins and their port registers
+Southwest corner           10 um strip, clock pins, root buffer, ``reset_sync``
+West pair of each row      RQF0 and RQF1 north, CPF0 and CPF1 south
+Center-west band           ingress, configuration, slot table, issue sequencer,
+                           completion builder, CTX0, CTX1, LNK, CNT
+Center pair of each row    OPQ0 and OPQ1 north, OPQ2 and OPQ3 south
+East pair of each row      RDL0 and RDL1 north, WRL0 and WRL1 south
+East region, full height   host port registers and ALU array, about 34 um wide
+South edge                 scan pins, where the macro rows leave it free
+=========================  ===================================================
+
+Vertically, 46.8 um north row + 2 um halo + band + 2 um halo + 46.8 um south
+row leave a band of 179.28 − 97.6 = 81.7 um. Along each row, the west strip,
+three pairs of 33.25 + 11 + 33.25 = 77.5 um and two gaps of 4 um take
+10 + 3 × 77.5 + 2 × 4 = 250.5 um, which leaves 286.9 − 250.5 = 36.4 um for the
+east region, or about 34 um past the last halo. No macro stands between the
+east pins and the host registers.
+
+The 516 link pins are placed on the west edge within the band, about 0.16 um
+apart on average, and the 1,191 host pins along the full east edge, about
+0.15 um apart. The 33 scan pins are on the south edge, and ``clk`` and
+``rst_n`` on the west edge at the southwest corner.
+
+7.3 Macros and channels
+-----------------------
+
+A fake RAM has its pins on one side edge, read data at the bottom, write data
+in the middle and address, control and clock at the top. Each pair faces an
+11 um pin channel (10 to 12 um allowed), and each macro keeps a 2 um halo. The
+north row is placed MY and R0 (west and east macro of a pair) and the south
+row R180 and MX, so the data pins point toward the band in both rows.
+
+With the read data at the open end, the 256 read-data nets of a macro leave
+straight into the band. The nets that run along the channel are the write
+data, address and control of both macros, about 530, on 305 + 229 + 171 = 705
+vertical tracks of M3, M5 and M7 in 11 um. With the read data at the closed
+end, 1,036 nets would need that length of channel. The channels hold no
+standard cells, which keeps the routing margin between macros and pins that
+*Hierarchical Flow for Large-Chip Back-End Design: Core Ideas and Practice*,
+section 3.2, asks for.
+
+CTX0 and CTX1 hang from the north row and LNK and CNT stand on the south row,
+each pair facing a 7 um pin channel under the same orientation rule. The two
+pairs are staggered in x, which keeps at least 81.7 − 42 − 4 = 35.7 um of the
+band open.
+
+8. Power grid and IR drop
+=========================
+
+Signals route on M1 to M7, and M8 and M9 carry the chip's power grid. The
+block's grid has rails on M1 and M2 and straps on M5 to M9, with its power
+pins on M9. The M5 straps cross the macros and join their M4 supply pins. For
+IR analysis each SRAM is counted at 3 mW at full rate and 0.6 mW idle, so the
+16 macros draw at most 48 mW, about 69 mA at 0.7 V. The standard cells are
+counted at the activity of the ``+test=workload`` run. Static IR drop stays
+within 3% per rail, 21 mV on VDD and on VSS at 0.7 V, measured from the M9
+pins. The SRAM power is assumed rather than modeled, so all IR results are
+estimates.
+
+9. Verification and sign-off
+============================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from the specification by
+an author other than the RTL's. It checks each completion and host transfer
+against the reference model, and measures w on each atomic, failing any above
+7 without contention. Its runs are listed below.
+
+========================  ====================================================
+Run                       Checks
+========================  ====================================================
+``+test=workload``        distinct lines, L = 56, ``cycles_per_atomic`` ≤ 2.0
+``+test=hotline``         one line, interval of about one host round trip
+``+test=random``          random kinds, sizes, latencies, few lines
+``+test=config``          windows, lock limit, counters in full-rate traffic
+``+test=errors``          UR cases, host read errors on lines with waiters and
+                          in the cycle of a write acceptance
+``+test=backpressure``    completion credits withheld past the FIFO depth,
+                          ``host_wr_ready`` low
+``+test=reset``           reset in mid-traffic, completion credits at the
+                          earliest cycle and in the sweep, first access after
+``+test=latency_sweep``   L = 50 to 60 in short runs, full rate up to 56
+========================  ====================================================
+
+The lock protocol is model-checked in Murphi before the RTL of the conflict
+check and the issue sequencer. ``model/messages.m`` covers the messages (two
+lines, three requests, two slots) and treats an unexpected message as an
+error. ``model/pipeline.m`` follows allocation, conflict, release and wake
+cycle by cycle with all tables, at two slots and five requests. Both include
+host read errors and a reset in mid-sequence, and both check one owner per
+line, data against sequential execution in arrival order, same-line order
+and freedom from deadlock. Each counterexample becomes a testbench case.
+``make model`` runs the models outside CI. A model that runs past five minutes
+is cut down, and this section then states what it leaves out.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``. The
+project's scripts cover the targets that the command does not measure, listed
+below. A check that cannot run fails.
+
+======================================  ======================================
+Target                                  Check
+======================================  ======================================
+Floorplan and scan targets              ``scripts/check_floorplan.tcl`` in CI
+                                        (utilization, keep-outs, pin sides,
+                                        macro orientation, chains, layers)
+Insertion, skew, SRAM offset            clock report
+Hold buffers under 10% of cell area     script on the routed design
+SLVT at most 25% of cells               script on the routed design
+Scan chains shift                       scan shift simulation
+No control output unknown after reset   short four-state simulation
+======================================  ======================================
+
+10. Hand-off views
+==================
+
+The Makefile builds the hand-off views from the final routed database: the
+GDS with the macros merged, the netlist, SPEF and Liberty for each of SS, TT
+and FF, the LEF abstract with its M9 power pins, the SDC of each mode, the pin
+list with edge, layer and location, and the clock report with insertion and
+skew per flop group and the offset of each SRAM. The Liberty timing model is
+an estimate wherever it contains SRAM timing.
