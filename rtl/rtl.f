@@ -1,3 +1,4 @@
+rtl/amo_pkg.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/mem_64x256.sv

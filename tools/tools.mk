@@ -2,7 +2,21 @@
 # tools.mk: commands of the synthesis, layout, simulation and proof tools
 # =============================================================================
 
+SYNTH_TOOL  ?= gatesyn
 LAYOUT_TOOL ?= laypnr
+LOCKS       ?= 32
+
+# synthesis: tools/synth.tcl writes the netlist, stages and reports into SYN
+SYNTHESIZE = set -o pipefail; \
+	SYN=$(abspath $(SYN)) THREADS=$(THREADS) LOCKS=$(LOCKS) \
+	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYN)/synth.log
+
+# testbench: every line of tb/runs.txt is one run, which must end in BENCH PASS
+SIMULATE_BENCH = tools/run_bench.sh $(BUILD)/bench $(THREADS)
+
+# equivalence: the netlist at global placement against the RTL
+PROVE_EQUAL = tools/prove_equal.sh \
+	$(PNR)/3_place.v $(SYN) $(BUILD)/eqcheck $(THREADS)
 
 # layout stage: flow/STAGE.tcl, log in the stage folder
 RUN_LAYOUT = set -o pipefail; \
