@@ -206,7 +206,8 @@ ignored.
      - reserved
      -
 
-The size field is ignored for configuration packets.
+The size and address fields are ignored for configuration packets, which
+are not window-checked.
 
 2.3 Payload flit
 ----------------
@@ -281,8 +282,8 @@ Completions may leave in any order. The requester and tag identify them.
 4.1 Decoding
 ------------
 
-A request is decoded in arrival order, and completes with UR, without any host
-access, when any of these holds:
+A request is decoded in arrival order. An atomic completes with UR, without
+any host access, when any of these holds:
 
 - the kind is reserved,
 - FetchAdd or Swap has a size other than 4 or 8 bytes, or CompareSwap a size
@@ -333,7 +334,8 @@ line.
 
 Each host channel transfers in a cycle in which valid and ready are both high.
 ``host_rd_tag`` is the lock slot, from 0 to ``LOCKS`` - 1, and the host answers
-every read with exactly one response carrying that tag. Responses may come in
+every read with exactly one response carrying that tag. ``host_rsp_tag`` is
+always the tag of a read that is outstanding. Responses may come in
 any order and after any latency. A slot has at most one read outstanding, and
 the host holds the line locked for this port from the read until the write
 to the same line is accepted. The block never issues a read to a line that it
@@ -395,7 +397,8 @@ accept both.
 Configuration packets reach the registers below. A register address is a byte
 address and a multiple of 8. A ConfigRead or ConfigWrite to any other address,
 a ConfigWrite to a read-only register, and a ConfigWrite to ``LOCK_LIMIT``
-outside 1 to ``LOCKS`` complete with UR and change nothing. Unused bits are
+whose data bits 5:0 lie outside 1 to ``LOCKS`` complete with UR and change
+nothing. Unused bits are
 ignored on write and read as zero.
 
 .. list-table::
@@ -436,12 +439,15 @@ ignored on write and read as zero.
      - ``COUNT(r)``, r = 0 to 255
      - read, write clears
      - 0
-     - 15:0 atomic completions of requester r with status SC, 31:16 those
-       with UR or CA, each modulo 65,536
+     - 15:0 completions of requester r with status SC, 31:16 those with UR
+       or CA, each modulo 65,536
 
 A lowered ``LOCK_LIMIT`` takes no slot away: slots in use above the limit are
 released as usual, and no new allocation happens while the slots in use reach
-the limit. Configuration packets make no counter update.
+the limit. Every packet that is not a configuration packet is counted in
+``COUNT`` of its requester, a reserved kind included. Configuration packets
+make no counter update. A completion is counted once it enters the block's
+completion FIFO.
 
 7. Reset
 ========
