@@ -1,6 +1,7 @@
 {
   "top": "amo_proxy",
   "files": [
+    "rtl/amo_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/mem_64x256.sv",
@@ -34,12 +35,18 @@
       "tb/amo_proxy_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hotline",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=latency_sweep"
     ]
   },
   "spec": "doc/interface.rst",
