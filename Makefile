@@ -21,6 +21,9 @@ PNR    := $(BUILD)/pnr
 # tool commands and their options
 include tools/tools.mk
 
+# own checks: scan flush, reset, clock report, shares
+include scripts/checks.mk
+
 .PHONY: all test ci sim synth floorplan place cts route final eco eqcheck \
         check-floorplan early signoff views model clean FORCE
 

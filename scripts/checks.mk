@@ -1,0 +1,159 @@
+# =============================================================================
+# checks.mk: scan, reset, clock tree and share checks
+# =============================================================================
+
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+FLOW_HOME     ?= /opt/orfs/flow
+PYTHON        ?= python3
+
+# the latest netlist of the layout, and the stages that the layout checks read
+CHECK_NETLIST ?= $(firstword $(wildcard $(PNR)/6_final.v) $(PNR)/3_place.v)
+CLOCK_STAGE   ?= 4_cts
+SHARES_STAGE  ?= 6_final
+
+include tools/checks_tools.mk
+
+.PHONY: checks checks-bad scan-flush scan-flush-bad reset-check reset-check-netlist \
+        reset-check-bad clock-report clock-report-bad shares shares-bad
+
+checks: scan-flush reset-check reset-check-netlist clock-report shares
+
+checks-bad: scan-flush-bad reset-check-bad clock-report-bad shares-bad
+
+# -----------------------------------------------------------------------------
+# Cell models for netlist runs
+# -----------------------------------------------------------------------------
+
+# The kit has RVT models alone, so the L and SL flavors are renamed copies.
+# A cell that models/ also defines is cut from the copies.
+KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS    := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v) $(KIT_VERILOG)/empty.v
+OWN_CELLS     := $(shell sed -n 's/^module \([A-Za-z0-9_]*_ASAP7_75t_[A-Z]*\).*/\1/p' models/*.sv)
+CELL_MODELS   := $(CHECKS)/cells
+
+$(CELL_MODELS)/cells.f: $(KIT_MODELS) $(wildcard models/*.sv)
+	rm -rf $(CELL_MODELS)
+	mkdir -p $(CELL_MODELS)
+	for model in $(KIT_MODELS); do \
+	  for flavor in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+	      $(foreach cell,$(OWN_CELLS),-e '/^module $(cell)\b/,/^endmodule/d') \
+	      $$model > $(CELL_MODELS)/$$(basename $$model .v)_$$flavor.v || exit 1; \
+	  done; \
+	done
+	ls $(CELL_MODELS)/*.v > $@.new
+	printf '%s\n' $(wildcard models/*.sv) >> $@.new
+	mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Scan flush
+# -----------------------------------------------------------------------------
+
+SCAN := $(CHECKS)/scan
+
+scan-flush: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+	mkdir -p $(SCAN)
+	$(PYTHON) scripts/scan_flush.py $(CHECK_NETLIST) --args $(SCAN)/chains.args
+	printf '%s\n' $(CHECK_NETLIST) tests/scan/scan_flush_tb.sv > $(SCAN)/design.f
+	set -o pipefail; \
+	$(call SIMULATE_CHECK,$(SCAN)/design.f $(CELL_MODELS)/cells.f $(SCAN)/chains.args,scan_flush_tb) \
+	  2>&1 | tee $(SCAN)/scan_flush.log
+	grep -q '^scan flush: .* PASS$$' $(SCAN)/scan_flush.log
+
+# The chains are traced on the netlist as laid out, and the simulation then
+# runs on a copy whose first SI pin is tied low. Every chain but that one
+# must pass, and the run must fail.
+scan-flush-bad: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+	mkdir -p $(SCAN)/bad
+	$(PYTHON) scripts/scan_flush.py $(CHECK_NETLIST) --args $(SCAN)/bad/chains.args
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_NETLIST) > $(SCAN)/bad/netlist.v
+	! cmp -s $(CHECK_NETLIST) $(SCAN)/bad/netlist.v
+	printf '%s\n' $(SCAN)/bad/netlist.v tests/scan/scan_flush_tb.sv > $(SCAN)/bad/design.f
+	if $(call SIMULATE_CHECK,$(SCAN)/bad/design.f $(CELL_MODELS)/cells.f $(SCAN)/bad/chains.args,scan_flush_tb) \
+	    > $(SCAN)/bad/scan_flush.log 2>&1; then \
+	  echo "scan-flush-bad: the cut chain passed"; exit 1; \
+	fi
+	grep '^chain .* FAIL' $(SCAN)/bad/scan_flush.log
+	test $$(grep -c '^chain .* FAIL' $(SCAN)/bad/scan_flush.log) -eq 1
+	@echo "scan-flush-bad: the cut chain failed, as it must"
+
+# -----------------------------------------------------------------------------
+# Reset check
+# -----------------------------------------------------------------------------
+
+RESET := $(CHECKS)/reset
+
+reset-check:
+	mkdir -p $(RESET)/rtl
+	printf '%s\n' $(wildcard models/*.sv) tests/reset/reset_check_tb.sv > $(RESET)/rtl/bench.f
+	set -o pipefail; \
+	$(call SIMULATE_CHECK,rtl/rtl.f $(RESET)/rtl/bench.f,reset_check_tb) 2>&1 | tee $(RESET)/rtl/reset_check.log
+	grep -q '^reset check: .* PASS$$' $(RESET)/rtl/reset_check.log
+
+reset-check-netlist: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+	mkdir -p $(RESET)/netlist
+	printf '%s\n' $(CHECK_NETLIST) tests/reset/reset_check_tb.sv > $(RESET)/netlist/design.f
+	set -o pipefail; \
+	$(call SIMULATE_CHECK,$(RESET)/netlist/design.f $(CELL_MODELS)/cells.f,reset_check_tb) \
+	  2>&1 | tee $(RESET)/netlist/reset_check.log
+	grep -q '^reset check: .* PASS$$' $(RESET)/netlist/reset_check.log
+
+# A copy of the RTL loses the reset of the request credit counter.
+reset-check-bad:
+	rm -rf $(RESET)/bad
+	mkdir -p $(RESET)/bad
+	cp -r rtl $(RESET)/bad/rtl
+	sed -i "/^ *credit_owed *<= '0;/d" $(RESET)/bad/rtl/amo_ingress.sv
+	! cmp -s rtl/amo_ingress.sv $(RESET)/bad/rtl/amo_ingress.sv
+	sed 's#^rtl/#$(RESET)/bad/rtl/#' rtl/rtl.f > $(RESET)/bad/rtl.f
+	printf '%s\n' $(wildcard models/*.sv) tests/reset/reset_check_tb.sv > $(RESET)/bad/bench.f
+	if $(call SIMULATE_CHECK,$(RESET)/bad/rtl.f $(RESET)/bad/bench.f,reset_check_tb) \
+	    > $(RESET)/bad/reset_check.log 2>&1; then \
+	  echo "reset-check-bad: the RTL without the reset passed"; exit 1; \
+	fi
+	grep '^req_credit .* FAIL' $(RESET)/bad/reset_check.log
+	@echo "reset-check-bad: the missing reset was found, as it must be"
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+
+clock-report: $(PNR)/$(CLOCK_STAGE).odb
+	mkdir -p $(CHECKS)
+	set -o pipefail; \
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_REPORT=$(abspath $(CHECKS))/clock_report_$(CLOCK_STAGE).txt \
+	$(call RUN_DATABASE_CHECK,scripts/clock_report.tcl) 2>&1 | tee $(CHECKS)/clock_report_$(CLOCK_STAGE).log
+	grep -q '^clock report: PASS$$' $(CHECKS)/clock_report_$(CLOCK_STAGE).txt
+
+# The placed database has no tree yet, so no SRAM clock pin is early.
+clock-report-bad: $(PNR)/3_place.odb
+	mkdir -p $(CHECKS)/bad
+	if CLOCK_STAGE=3_place CLOCK_REPORT=$(abspath $(CHECKS))/bad/clock_report_3_place.txt \
+	    $(call RUN_DATABASE_CHECK,scripts/clock_report.tcl) > $(CHECKS)/bad/clock_report_3_place.log 2>&1; then \
+	  echo "clock-report-bad: the database without a tree passed"; exit 1; \
+	fi
+	grep ' FAIL' $(CHECKS)/bad/clock_report_3_place.txt
+	@echo "clock-report-bad: the database without a tree failed, as it must"
+
+# -----------------------------------------------------------------------------
+# Shares
+# -----------------------------------------------------------------------------
+
+shares: $(PNR)/$(SHARES_STAGE).odb
+	mkdir -p $(CHECKS)
+	set -o pipefail; \
+	SHARES_INPUT=$(abspath $(PNR))/$(SHARES_STAGE).odb \
+	$(call RUN_DATABASE_CHECK,scripts/shares.tcl) 2>&1 | tee $(CHECKS)/shares_$(SHARES_STAGE).log
+	grep -q '^shares: PASS$$' $(CHECKS)/shares_$(SHARES_STAGE).log
+
+# Every RVT and LVT cell of a copy of the placed DEF becomes SLVT.
+shares-bad: $(PNR)/3_place.odb
+	mkdir -p $(CHECKS)/bad
+	sed 's/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)[RL] /\1SL /' $(PNR)/3_place.def > $(CHECKS)/bad/slvt.def
+	if SHARES_INPUT=$(abspath $(CHECKS))/bad/slvt.def \
+	    $(call RUN_DATABASE_CHECK,scripts/shares.tcl) > $(CHECKS)/bad/shares.log 2>&1; then \
+	  echo "shares-bad: the all-SLVT copy passed"; exit 1; \
+	fi
+	grep '^SLVT cells .* FAIL' $(CHECKS)/bad/shares.log
+	@echo "shares-bad: the all-SLVT copy failed, as it must"
