@@ -25,7 +25,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final eco eqcheck \
-        check-floorplan early signoff views model clean FORCE
+        check-floorplan check-floorplan-bad early signoff views model clean FORCE
 
 all: final
 
@@ -37,7 +37,7 @@ $(STAMPS)/synth.sum: FORCE
 	@scripts/stamp $@ $(RTL_FILES) tools/synth.tcl sdc/amo_proxy_func.sdc
 
 $(STAMPS)/floorplan.sum: $(SYN)/$(TOP).v FORCE
-	@scripts/stamp $@ $(SYN)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl $(SDC_FILES)
+	@scripts/stamp $@ $(SYN)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl $(SDC_FILES)
 
 $(STAMPS)/place.sum: $(PNR)/2_floorplan.odb FORCE
 	@scripts/stamp $@ $(PNR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
@@ -111,6 +111,9 @@ eqcheck: $(PNR)/3_place.odb
 
 check-floorplan: $(PNR)/3_place.odb
 	$(call RUN_LAYOUT_CHECK,scripts/check_floorplan.tcl)
+
+check-floorplan-bad: $(PNR)/3_place.odb
+	scripts/check_floorplan_bad_case.sh THREADS=$(THREADS)
 
 early: $(PNR)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
