@@ -23,20 +23,20 @@ its cause and fix, is in the file named in the last column.
    * - R01
      - 1245212
      - synthesis
-     - -219 (estimate, before repair)
-     - -92,986
+     - +41 (estimate, before repair)
+     - 0
      - not timed
      - none
      - none
-     - 7,938
+     - 8,118
      - r01_trial_synthesis.rst
    * - R02
-     - 9285be6
+     - 5d1fb0f
      - placement
-     - +32.2
+     - +20.9
      - 0
      - not timed
      - 0 edges short of tracks (trial global route)
      - none
-     - 8,640 (estimate from 57.4% row use)
+     - 8,118 before repair
      - r02_first_placement.rst

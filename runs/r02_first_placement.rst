@@ -2,13 +2,13 @@
 R02: First Placement on the Designed Floorplan
 ==============================================
 
-The synthesized netlist was placed on the designed floorplan: a die of
-296.03 x 186.57 um (core 291.71 x 182.25 um, 54.0% utilization at the
-floorplan), the twelve large macros in a north and a south row with 11 um pin
+The synthesized netlist was placed on the designed floorplan: a core of
+292.63 x 182.79 um (54.0% utilization at the floorplan, 2.16 um margin to
+the die), the twelve large macros in a north and a south row with 11 um pin
 channels facing the center band, CTX0, CTX1, LNK and CNT in the center-west,
 and a 40.9 um east region free of macros. Every flop except the two reset
 synchronizer stages was swapped to its scan twin after the floorplan and
-stitched by location into 16 chains of 807 to 808 flops after global
+stitched by location into 16 chains after global
 placement.
 
 With the placer's default timing weights, placed SS slack ranged widely over
@@ -25,7 +25,7 @@ heavier weights                       -26, -20, -28, -66
 heavier weights and sizing pass       +0.2 to +34
 ====================================  =====================
 
-The committed flow gave a placed WNS of +32.2 ps and TNS of 0 at SS with scan
+On the committed RTL the flow gave a placed WNS of +20.9 ps and TNS of 0 at SS with scan
 flops, clock gates, 5% OCV and uncertainty in. The worst paths are the
 ingress window check into ``window_ok``, the conflict and issue decisions into
 ingress registers, and the issue unit's line into ALU stage 1, each within
