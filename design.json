@@ -46,7 +46,8 @@
       "+test=errors",
       "+test=backpressure",
       "+test=reset",
-      "+test=latency_sweep"
+      "+test=latency_sweep",
+      "+test=bank_burst"
     ]
   },
   "spec": "doc/interface.rst",

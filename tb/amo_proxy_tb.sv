@@ -28,6 +28,8 @@ module amo_proxy_tb;
   localparam bit [41:0] HOT_LINE    = 42'h002_0000_0000 >> 6;
   localparam bit [41:0] RACE_LINE   = 42'h003_0000_0000 >> 6;
   localparam bit [41:0] PROBE_LINE  = 42'h003_8000_0000 >> 6;
+  localparam bit [41:0] CASE_LINE   = 42'h003_4000_0000 >> 6;
+  localparam bit [41:0] FILLER_LINE = 42'h003_6000_0000 >> 6;
   localparam bit [47:0] MAIN_BASE   = 48'h0001_0000_0000;
   localparam bit [47:0] MAIN_LIMIT  = 48'h0003_ffff_ffff;
 
@@ -36,6 +38,19 @@ module amo_proxy_tb;
   localparam int CREDIT_ALTERNATE = 2;
   localparam int CREDIT_RANDOM    = 3;
   localparam int CREDIT_EXACT     = 4;
+  localparam int CREDIT_ECHO      = 5;
+
+  // Fixed latencies of the block, used only to place directed stimulus: a
+  // header sent at label h reaches the conflict check in cycle h + 7, and a
+  // slot released by a write accepted at label w, or by an error response
+  // accepted at label e, is processed in cycle w + 1 or e + 5.
+  localparam int CHECK_DELAY   = 7;
+  localparam int WRITE_RELEASE = 1;
+  localparam int ERROR_RELEASE = 5;
+
+  localparam int EVENT_RELEASE     = 0;
+  localparam int EVENT_WRITES_OPEN = 1;
+  localparam int EVENT_RESET       = 2;
 
   // ===========================================================================
   // Ports
@@ -110,6 +125,12 @@ module amo_proxy_tb;
     longint     ready_cycle;
     bit         error;
     amo_request request;
+  endclass
+
+  class bench_event;
+    longint    label;
+    int        action;
+    bit [41:0] line;
   endclass
 
   // Requests are made here, in class methods, so that the simulator builds
@@ -311,6 +332,14 @@ module amo_proxy_tb;
   bit         responses_held   = 1'b0;
   bit         held_lines[bit [41:0]];
   amo_request awaiting_write[$];
+  amo_request response_script[$];
+
+  // directed cases
+  bench_event events[$];
+  int         case_lines = 0;
+  amo_request filler[64];
+  int         fillers_made = 0;
+  longint     read_offered_cycle = -1;
 
   // limit check: reads of requests numbered above the mark must find fewer
   // busy slots than the limit
@@ -363,8 +392,10 @@ module amo_proxy_tb;
     pending_reads.delete();
     awaiting_write.delete();
     held_lines.delete();
+    response_script.delete();
     for (int t = 0; t < 64; t++) begin
       tag_owner[t] = null;
+      filler[t]    = null;
     end
     slots_busy      = 0;
     credits_started = 1'b0;
@@ -403,6 +434,7 @@ module amo_proxy_tb;
   end
 
   function automatic void drive();
+    run_events();
     if (reset_request) begin
       reset_request = 1'b0;
       rst_n         = 1'b0;
@@ -431,7 +463,7 @@ module amo_proxy_tb;
         driven_request = packet_open;
         driven_header  = 1'b0;
       end
-    end else if (traffic.queue.size() > 0 && fabric_credits > 0) begin
+    end else if (traffic.queue.size() > 0 && fabric_credits > 0 && traffic.queue[0].send_cycle <= cycle) begin
       if (header_gap_percent == 0 || !rng.chance(header_gap_percent)) begin
         driven_request = traffic.queue[0];
         driven_header  = 1'b1;
@@ -462,6 +494,15 @@ module amo_proxy_tb;
           if (exact_offsets[i] == offset) cpl_credit = 1'b1;
         end
       end
+      CREDIT_ECHO: begin
+        offset = int'(cycle - first_rise_label);
+        foreach (exact_offsets[i]) begin
+          if (exact_offsets[i] == offset) cpl_credit = 1'b1;
+        end
+        if (offset > exact_offsets[$] && cpl_granted - cpl_received < exact_offsets.size()) begin
+          cpl_credit = 1'b1;
+        end
+      end
       default:          cpl_credit = 1'b0;
     endcase
   endfunction
@@ -483,10 +524,18 @@ module amo_proxy_tb;
     if (responses_held) begin
       return;
     end
-    foreach (pending_reads[i]) begin
-      if (pending_reads[i].ready_cycle <= cycle && !held_lines.exists(pending_reads[i].line)) begin
-        eligible.push_back(i);
-        if (in_order) break;
+    if (response_script.size() > 0) begin
+      foreach (pending_reads[i]) begin
+        if (pending_reads[i].request == response_script[0] && pending_reads[i].ready_cycle <= cycle) begin
+          eligible.push_back(i);
+        end
+      end
+    end else begin
+      foreach (pending_reads[i]) begin
+        if (pending_reads[i].ready_cycle <= cycle && !held_lines.exists(pending_reads[i].line)) begin
+          eligible.push_back(i);
+          if (in_order) break;
+        end
       end
     end
     if (eligible.size() == 0) begin
@@ -498,6 +547,36 @@ module amo_proxy_tb;
     host_rsp_tag   = 6'(entry.tag);
     host_rsp_error = entry.error;
     host_rsp_data  = entry.error ? {rng.next256(), rng.next256()} : memory_line(entry.line);
+  endfunction
+
+  // Events placed at a label take effect in the drive of that label.
+  function automatic void run_events();
+    int i;
+    i = 0;
+    while (i < events.size()) begin
+      if (events[i].label > cycle) begin
+        i++;
+      end else begin
+        if (events[i].label < cycle) begin
+          fail($sformatf("bench event %0d planned for cycle %0d", events[i].action, events[i].label));
+        end
+        case (events[i].action)
+          EVENT_RELEASE:     held_lines.delete(events[i].line);
+          EVENT_WRITES_OPEN: wr_hold = 1'b0;
+          default:           reset_request = 1'b1;
+        endcase
+        events.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void schedule(longint label, int action, bit [41:0] line = '0);
+    bench_event entry;
+    entry        = new();
+    entry.label  = label;
+    entry.action = action;
+    entry.line   = line;
+    events.push_back(entry);
   endfunction
 
   function automatic bit [511:0] memory_line(bit [41:0] line);
@@ -643,6 +722,9 @@ module amo_proxy_tb;
     host_read   entry;
     int         tag;
 
+    if (host_rd_valid) begin
+      read_offered_cycle = cycle;
+    end
     if (!(host_rd_valid && host_rd_ready)) begin
       return;
     end
@@ -718,6 +800,9 @@ module amo_proxy_tb;
     entry   = pending_reads[response_index];
     pending_reads.delete(response_index);
     request = entry.request;
+    if (response_script.size() > 0 && response_script[0] == request) begin
+      void'(response_script.pop_front());
+    end
     request.status_cycle       = cycle;
     request.response_cycle     = cycle;
     request.completions_before = int'(completions_total);
@@ -1043,6 +1128,714 @@ module amo_proxy_tb;
   endfunction
 
   // ===========================================================================
+  // Directed lock protocol cases
+  // ===========================================================================
+
+  // Every directed atomic is an 8-byte FetchAdd of one at offset 0 of a line
+  // that starts at zero.
+  function automatic bit [41:0] case_line();
+    bit [41:0] line;
+    line = CASE_LINE + 42'(case_lines);
+    case_lines++;
+    memory[line] = '0;
+    return line;
+  endfunction
+
+  function automatic amo_request add_one(bit [41:0] line, longint send = 0, bit error = 1'b0);
+    amo_request request;
+    request              = traffic.atomic(KIND_FETCH_ADD, 3, {16'd0, line, 6'd0}, 128'd1, 128'd0);
+    request.send_cycle   = send;
+    request.inject_error = error;
+    return request;
+  endfunction
+
+  task automatic wait_until(longint label);
+    while (cycle < label) @(posedge clk);
+  endtask
+
+  // owners have their reads out and waiters sit on their chains
+  task automatic wait_settled(amo_request last);
+    while (last.arrive_cycle == NEVER || cycle < last.arrive_cycle + CHECK_DELAY + 6) @(posedge clk);
+  endtask
+
+  task automatic wait_read(amo_request request, int timeout = 2000);
+    longint start;
+    start = cycle;
+    while (request.read_cycle == NEVER) begin
+      if (cycle - start > timeout) begin
+        fail($sformatf("no read for %s", request.describe()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // completed, and written back if the read succeeded
+  task automatic wait_done(amo_request requests[$], int timeout = 4000);
+    longint start;
+    bit     busy;
+    start = cycle;
+    do begin
+      busy = 1'b0;
+      foreach (requests[i]) begin
+        if (requests[i].completion_cycle == NEVER ||
+            (requests[i].status == STATUS_SC && !requests[i].write_done)) begin
+          busy = 1'b1;
+        end
+      end
+      if (busy && cycle - start > timeout) begin
+        foreach (requests[i]) begin
+          if (requests[i].completion_cycle == NEVER ||
+              (requests[i].status == STATUS_SC && !requests[i].write_done)) begin
+            fail($sformatf("%s not done\n    %s", requests[i].describe(), requests[i].events()));
+          end
+        end
+        return;
+      end
+      if (busy) @(posedge clk);
+    end while (busy);
+  endtask
+
+  task automatic reset_at(longint label);
+    schedule(label, EVENT_RESET);
+    wait_until(label);
+    wait_cycles(3);
+    release_request = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  function automatic void expect_result(string name, amo_request request, int status, int value);
+    if (request.completion_cycle == NEVER) begin
+      fail($sformatf("%s: no completion for %s", name, request.describe()));
+    end else if (request.status != status || request.data != 128'(value)) begin
+      fail($sformatf("%s: %s completed with status %0d and value %0d, expected status %0d and value %0d",
+                     name, request.describe(), request.status, request.data, status, value));
+    end
+  endfunction
+
+  function automatic void expect_line(string name, bit [41:0] line, int value);
+    if (memory_line(line) != 512'(value)) begin
+      fail($sformatf("%s: line %h holds %0d, expected %0d", name, line, memory_line(line)[63:0], value));
+    end
+  endfunction
+
+  // A directed case only shows its race if its stimulus lands as planned.
+  function automatic void expect_timing(string name, string what, longint seen, longint planned);
+    if (seen != planned) begin
+      fail($sformatf("%s: %s in cycle %0d, planned for %0d", name, what, seen, planned));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Slot placement
+  // ---------------------------------------------------------------------------
+
+  // Every slot that a case does not use holds a filler atomic with its
+  // response held, and an owner is sent when only its chosen slot is free,
+  // so that each race is played on every slot in turn.
+  task automatic fill_slots();
+    amo_request sent[$];
+    bit [41:0]  line;
+    int         missing;
+    missing = config_model.locks - slots_busy;
+    for (int i = 0; i < missing; i++) begin
+      line = FILLER_LINE + 42'(fillers_made);
+      fillers_made++;
+      held_lines[line] = 1'b1;
+      sent.push_back(add_one(line));
+    end
+    foreach (sent[i]) begin
+      wait_read(sent[i]);
+      filler[sent[i].slot] = sent[i];
+    end
+  endtask
+
+  task automatic free_slot(int slot);
+    amo_request request;
+    longint     start;
+    request      = filler[slot];
+    filler[slot] = null;
+    if (request == null) begin
+      return;
+    end
+    held_lines.delete(request.line);
+    start = cycle;
+    while (!request.write_done) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("slot %0d not freed by %s", slot, request.describe()));
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic send_owner(int slot, bit [41:0] line, bit error, output amo_request owner);
+    free_slot(slot);
+    owner = add_one(line, 0, error);
+    wait_read(owner);
+  endtask
+
+  // Fillers are released four cycles apart, which keeps their responses
+  // spread over the operand banks.
+  task automatic free_fillers();
+    foreach (filler[s]) begin
+      if (filler[s] != null) begin
+        held_lines.delete(filler[s].line);
+        filler[s] = null;
+        wait_cycles(4);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Error response on a line with a waiter
+  // ---------------------------------------------------------------------------
+
+  task automatic case_error_waiter();
+    string      name = "error response with a waiter";
+    bit [41:0]  x;
+    bit [41:0]  line;
+    amo_request a, b, last;
+    amo_request failed[$];
+    longint     start;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    x = case_line();
+    held_lines[x] = 1'b1;
+    a = add_one(x, 0, 1'b1);
+    b = add_one(x);
+    wait_settled(b);
+    held_lines.delete(x);
+    wait_quiet();
+    expect_result(name, a, STATUS_CA, 0);
+    expect_result(name, b, STATUS_SC, 0);
+    expect_line(name, x, 1);
+
+    // one more atomic than slots, every read answered with an error once
+    // all slots are held
+    for (int i = 0; i <= config_model.locks; i++) begin
+      line = case_line();
+      held_lines[line] = 1'b1;
+      failed.push_back(add_one(line, 0, 1'b1));
+    end
+    start = cycle;
+    while (slots_busy < config_model.locks && cycle - start < 2000) @(posedge clk);
+    wait_cycles(20);
+    held_lines.delete();
+    wait_quiet();
+    last = add_one(case_line());
+    wait_quiet();
+    foreach (failed[i]) begin
+      expect_result(name, failed[i], STATUS_CA, 0);
+    end
+    expect_result(name, last, STATUS_SC, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Write acceptance and error response released in one cycle
+  // ---------------------------------------------------------------------------
+
+  task automatic play_release_pair(int slot_x, int slot_y, int shift);
+    string      name;
+    bit [41:0]  x, y;
+    amo_request a, b, d, e;
+    amo_request all[$];
+    longint     start, error_label, write_label;
+
+    name = $sformatf("write and error release, slots %0d and %0d, shift %0d", slot_x, slot_y, shift);
+    if (trace) note(name);
+    x = case_line();
+    y = case_line();
+    held_lines[x] = 1'b1;
+    held_lines[y] = 1'b1;
+    fill_slots();
+    send_owner(slot_x, x, 1'b0, a);
+    send_owner(slot_y, y, 1'b1, d);
+    b = add_one(x);
+    e = add_one(y);
+    wr_hold = 1'b1;
+    wait_settled(e);
+
+    start       = cycle + 2;
+    error_label = start + 12;
+    write_label = error_label + ERROR_RELEASE - WRITE_RELEASE + shift;
+    schedule(start, EVENT_RELEASE, x);
+    schedule(error_label, EVENT_RELEASE, y);
+    schedule(write_label, EVENT_WRITES_OPEN);
+    all = '{a, b, d, e};
+    wait_done(all);
+
+    expect_timing(name, "error response", d.response_cycle, error_label);
+    expect_timing(name, "write acceptance", a.write_cycle, write_label);
+    expect_result(name, a, STATUS_SC, 0);
+    expect_result(name, d, STATUS_CA, 0);
+    expect_result(name, b, STATUS_SC, 1);
+    expect_result(name, e, STATUS_SC, 0);
+    expect_line(name, x, 2);
+    expect_line(name, y, 1);
+  endtask
+
+  task automatic case_release_pair();
+    int shifts[4] = '{-2, -1, 1, 2};
+    int locks;
+    int slot_x;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < locks + 4; run++) begin
+      if (run < locks) begin
+        play_release_pair(run, (run + 13) % locks, 0);
+      end else begin
+        slot_x = 7 * (run - locks) + 3;
+        play_release_pair(slot_x, (slot_x + 13) % locks, shifts[run - locks]);
+      end
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release and same-line allocation, and append in the wake cycle
+  // ---------------------------------------------------------------------------
+
+  // Line X is released by an error response (variant 0) or a write
+  // acceptance (variant 1), and the returned label is the cycle in which
+  // the block processes that release. A write acceptance frees a slot
+  // without waiters in its own cycle.
+  task automatic release_owner(bit [41:0] line, int variant, bit waiters, output longint pick);
+    longint start;
+    start = cycle + 8;
+    schedule(start, EVENT_RELEASE, line);
+    if (variant == 0) begin
+      pick = start + ERROR_RELEASE;
+    end else begin
+      schedule(start + 12, EVENT_WRITES_OPEN);
+      pick = start + 12 + (waiters ? WRITE_RELEASE : 0);
+    end
+  endtask
+
+  task automatic play_release_allocation(int variant, int slot_x, int slot_y, int shift);
+    string      name;
+    bit [41:0]  x, y;
+    amo_request a, b, d, e;
+    amo_request all[$];
+    longint     pick;
+
+    name = $sformatf("release and same-line allocation, %s, slots %0d and %0d, shift %0d",
+                     (variant == 0) ? "error" : "write", slot_x, slot_y, shift);
+    if (trace) note(name);
+    x = case_line();
+    y = case_line();
+    held_lines[x] = 1'b1;
+    held_lines[y] = 1'b1;
+    fill_slots();
+    send_owner(slot_x, x, variant == 0, a);
+    send_owner(slot_y, y, 1'b0, d);
+    e = add_one(y);
+    wr_hold = variant == 1;
+    wait_settled(e);
+
+    release_owner(x, variant, 1'b0, pick);
+    b = add_one(x, pick - CHECK_DELAY + shift);
+    schedule(pick + 16, EVENT_RELEASE, y);
+    all = '{a, b, d, e};
+    wait_done(all);
+
+    expect_timing(name, "arrival of B", b.arrive_cycle, b.send_cycle);
+    expect_result(name, a, (variant == 0) ? STATUS_CA : STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, variant);
+    expect_result(name, d, STATUS_SC, 0);
+    expect_result(name, e, STATUS_SC, 1);
+    expect_line(name, x, variant + 1);
+    expect_line(name, y, 2);
+  endtask
+
+  task automatic play_append_wake(int variant, int slot_x, int slot_y, int shift);
+    string      name;
+    bit [41:0]  x, y;
+    amo_request a, b, c, d;
+    amo_request all[$];
+    longint     pick;
+
+    name = $sformatf("append in the wake cycle, %s, slots %0d and %0d, shift %0d",
+                     (variant == 0) ? "error" : "write", slot_x, slot_y, shift);
+    if (trace) note(name);
+    x = case_line();
+    y = case_line();
+    held_lines[x] = 1'b1;
+    held_lines[y] = 1'b1;
+    fill_slots();
+    send_owner(slot_x, x, variant == 0, a);
+    b = add_one(x);
+    send_owner(slot_y, y, 1'b0, d);
+    wr_hold = variant == 1;
+    wait_settled(d);
+
+    release_owner(x, variant, 1'b1, pick);
+    c = add_one(x, pick - CHECK_DELAY + shift);
+    schedule(pick + 16, EVENT_RELEASE, y);
+    all = '{a, b, c, d};
+    wait_done(all);
+
+    expect_timing(name, "arrival of C", c.arrive_cycle, c.send_cycle);
+    expect_result(name, a, (variant == 0) ? STATUS_CA : STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, variant);
+    expect_result(name, c, STATUS_SC, variant + 1);
+    expect_result(name, d, STATUS_SC, 0);
+    expect_line(name, x, variant + 2);
+    expect_line(name, y, 1);
+  endtask
+
+  // Both variants at the nominal cycle on every slot, then shifted by one
+  // and two cycles either way.
+  task automatic case_release_allocation();
+    int shifts[4] = '{-2, -1, 1, 2};
+    int locks;
+    int slot_x;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < 2 * locks + 8; run++) begin
+      if (run < 2 * locks) begin
+        slot_x = run / 2;
+        play_release_allocation(run % 2, slot_x, (slot_x + 9) % locks, 0);
+      end else begin
+        slot_x = (5 * (run - 2 * locks) + 2) % locks;
+        play_release_allocation(run % 2, slot_x, (slot_x + 9) % locks, shifts[(run - 2 * locks) / 2]);
+      end
+    end
+    free_fillers();
+  endtask
+
+  task automatic case_append_wake();
+    int shifts[4] = '{-2, -1, 1, 2};
+    int locks;
+    int slot_x;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < 2 * locks + 8; run++) begin
+      if (run < 2 * locks) begin
+        slot_x = run / 2;
+        play_append_wake(run % 2, slot_x, (slot_x + 5) % locks, 0);
+      end else begin
+        slot_x = (5 * (run - 2 * locks) + 4) % locks;
+        play_append_wake(run % 2, slot_x, (slot_x + 5) % locks, shifts[(run - 2 * locks) / 2]);
+      end
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Wake read of a word with a held LNK write
+  // ---------------------------------------------------------------------------
+
+  task automatic play_held_link_forward(int slot_x, int slot_y, int error_shift, int arrival_shift);
+    string      name;
+    bit [41:0]  x, y;
+    amo_request a, b, c, d, e, f;
+    amo_request all[$];
+    longint     start, write_label, pick, error_label;
+
+    name = $sformatf("wake read with a held write, slots %0d and %0d, shifts %0d and %0d",
+                     slot_x, slot_y, error_shift, arrival_shift);
+    if (trace) note(name);
+    x = case_line();
+    y = case_line();
+    held_lines[x] = 1'b1;
+    held_lines[y] = 1'b1;
+    fill_slots();
+    send_owner(slot_x, x, 1'b0, a);
+    b = add_one(x);
+    c = add_one(x);
+    send_owner(slot_y, y, 1'b1, d);
+    e = add_one(y);
+    wr_hold = 1'b1;
+    wait_settled(e);
+
+    // X wakes B with an LNK read while F is appended behind E, and Y
+    // wakes E in the next cycle.
+    start       = cycle + 2;
+    write_label = start + 12;
+    pick        = write_label + WRITE_RELEASE;
+    error_label = pick + 1 - ERROR_RELEASE + error_shift;
+    schedule(start, EVENT_RELEASE, x);
+    schedule(write_label, EVENT_WRITES_OPEN);
+    schedule(error_label, EVENT_RELEASE, y);
+    f = add_one(y, pick - CHECK_DELAY + arrival_shift);
+    all = '{a, b, c, d, e, f};
+    wait_done(all);
+
+    expect_timing(name, "write acceptance", a.write_cycle, write_label);
+    expect_timing(name, "error response", d.response_cycle, error_label);
+    expect_timing(name, "arrival of F", f.arrive_cycle, f.send_cycle);
+    expect_result(name, a, STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, 1);
+    expect_result(name, c, STATUS_SC, 2);
+    expect_result(name, d, STATUS_CA, 0);
+    expect_result(name, e, STATUS_SC, 0);
+    expect_result(name, f, STATUS_SC, 1);
+    expect_line(name, x, 3);
+    expect_line(name, y, 2);
+  endtask
+
+  task automatic case_held_link_forward();
+    int shifts[4] = '{-2, -1, 1, 2};
+    int locks;
+    int slot_x;
+    int step;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < locks + 8; run++) begin
+      if (run < locks) begin
+        play_held_link_forward(run, (run + 7) % locks, 0, 0);
+      end else begin
+        step   = run - locks;
+        slot_x = 3 * step + 1;
+        if (step < 4) begin
+          play_held_link_forward(slot_x, (slot_x + 7) % locks, shifts[step], 0);
+        end else begin
+          play_held_link_forward(slot_x, (slot_x + 7) % locks, 0, shifts[step - 4]);
+        end
+      end
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Held LNK write still full when the next wake read comes
+  // ---------------------------------------------------------------------------
+
+  // Three slots with two waiters each release in consecutive cycles while
+  // requests to X arrive at the full link rate.
+  task automatic play_held_link_stall(int slot_x, int slot_y, int slot_z, int shift, int phase);
+    string      name;
+    bit [41:0]  x, y, z;
+    amo_request owner_x, owner_y, owner_z;
+    amo_request chain_x[$], chain_y[$], chain_z[$];
+    amo_request all[$];
+    longint     start, write_label, error_label, first_send;
+
+    name = $sformatf("held write full at a wake read, slots %0d, %0d and %0d, shift %0d, phase %0d",
+                     slot_x, slot_y, slot_z, shift, phase);
+    if (trace) note(name);
+    x = case_line();
+    y = case_line();
+    z = case_line();
+    held_lines[x] = 1'b1;
+    held_lines[y] = 1'b1;
+    held_lines[z] = 1'b1;
+    fill_slots();
+    send_owner(slot_x, x, 1'b0, owner_x);
+    send_owner(slot_y, y, 1'b0, owner_y);
+    send_owner(slot_z, z, 1'b1, owner_z);
+    for (int n = 0; n < 2; n++) begin
+      chain_x.push_back(add_one(x));
+      chain_y.push_back(add_one(y));
+      chain_z.push_back(add_one(z));
+    end
+    wr_hold = 1'b1;
+    wait_settled(chain_z[1]);
+
+    start       = cycle + 2;
+    write_label = start + 14;
+    error_label = write_label + WRITE_RELEASE + 2 - ERROR_RELEASE + shift;
+    first_send  = write_label + WRITE_RELEASE - CHECK_DELAY - 4 + phase;
+    schedule(start, EVENT_RELEASE, x);
+    schedule(start + 1, EVENT_RELEASE, y);
+    schedule(write_label, EVENT_WRITES_OPEN);
+    schedule(error_label, EVENT_RELEASE, z);
+    for (int n = 0; n < 8; n++) begin
+      chain_x.push_back(add_one(x, first_send + 2 * n));
+    end
+    all = '{owner_x, owner_y, owner_z};
+    foreach (chain_x[n]) all.push_back(chain_x[n]);
+    foreach (chain_y[n]) all.push_back(chain_y[n]);
+    foreach (chain_z[n]) all.push_back(chain_z[n]);
+    wait_done(all);
+
+    expect_timing(name, "write acceptance of X", owner_x.write_cycle, write_label);
+    expect_timing(name, "error response of Z", owner_z.response_cycle, error_label);
+    expect_timing(name, "first arrival at X", chain_x[2].arrive_cycle, first_send);
+    expect_result(name, owner_x, STATUS_SC, 0);
+    expect_result(name, owner_y, STATUS_SC, 0);
+    expect_result(name, owner_z, STATUS_CA, 0);
+    for (int n = 0; n < chain_x.size(); n++) begin
+      expect_result(name, chain_x[n], STATUS_SC, n + 1);
+    end
+    for (int n = 0; n < 2; n++) begin
+      expect_result(name, chain_y[n], STATUS_SC, n + 1);
+      expect_result(name, chain_z[n], STATUS_SC, n);
+    end
+    expect_line(name, x, 11);
+    expect_line(name, y, 3);
+    expect_line(name, z, 2);
+  endtask
+
+  task automatic case_held_link_stall();
+    int locks;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < locks; run++) begin
+      play_held_link_stall(run, (run + 11) % locks, (run + 21) % locks, run % 5 - 2, (run / 5) % 2);
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Completion context read while its write is still buffered
+  // ---------------------------------------------------------------------------
+
+  // A hot line whose owner is held keeps 247 of the 256 tracker entries on
+  // its chain, so the free-entry caches stay nearly empty and cannot stop
+  // completions. Five held reads are then answered in consecutive cycles
+  // while X is allocated, and X, answered one cycle after its read,
+  // completes before any idle cycle lets its context write drain.
+  task automatic case_context_forward();
+    string      name;
+    bit [41:0]  hot;
+    bit [41:0]  line;
+    amo_request chain[$];
+    amo_request burst[$];
+    amo_request all[$];
+    amo_request x;
+    longint     start;
+
+    set_host(1, 1, 1'b1, 100, 100);
+    hot = case_line();
+    held_lines[hot] = 1'b1;
+    for (int i = 0; i < 247; i++) begin
+      chain.push_back(add_one(hot));
+    end
+    wait_settled(chain[$]);
+    wait_cycles(40);
+
+    for (int shift = -2; shift <= 2; shift++) begin
+      name = $sformatf("context read of a buffered write, shift %0d", shift);
+      if (trace) note(name);
+      burst.delete();
+      for (int i = 0; i < 5; i++) begin
+        line = case_line();
+        held_lines[line] = 1'b1;
+        burst.push_back(add_one(line));
+      end
+      wait_settled(burst[4]);
+      start = cycle + 20;
+      for (int i = 0; i < 5; i++) begin
+        schedule(start + i, EVENT_RELEASE, burst[i].line);
+      end
+      x = add_one(case_line(), start + 3 - CHECK_DELAY + shift);
+      all = burst;
+      all.push_back(x);
+      wait_done(all);
+      expect_timing(name, "arrival of X", x.arrive_cycle, x.send_cycle);
+      foreach (all[i]) begin
+        expect_result(name, all[i], STATUS_SC, 0);
+      end
+    end
+
+    held_lines.delete(hot);
+    wait_quiet();
+    foreach (chain[i]) begin
+      expect_result("hot line behind the context case", chain[i], STATUS_SC, i);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Completion credits in the sweep, and reset with a locked read out
+  // ---------------------------------------------------------------------------
+
+  task automatic case_sweep_credits();
+    string      name = "completion credits in the sweep";
+    bit [41:0]  x, y;
+    amo_request a, b, c;
+
+    wait_quiet();
+    x = case_line();
+    y = case_line();
+    credit_mode   = CREDIT_ECHO;
+    exact_offsets = '{2, 3};
+    reset_at(cycle + 1);
+    void'(traffic.register_access(1'b1, win_limit_address(0), {16'd0, MAIN_LIMIT}));
+    void'(traffic.register_access(1'b1, win_ctrl_address(0), 64'hf));
+    a = add_one(x);
+    b = add_one(y);
+    c = add_one(x);
+    wait_credits();
+    wait_quiet(3000);
+    expect_result(name, a, STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, 0);
+    expect_result(name, c, STATUS_SC, 1);
+    credit_mode = CREDIT_FULL;
+  endtask
+
+  // The reset falls with A's read presented and not taken (variant 0), with
+  // its response outstanding (1), in the cycle in which the host would take
+  // its write (2) and in the cycle after it took the write (3).
+  task automatic case_reset_locked_read();
+    string      name;
+    bit [41:0]  x;
+    amo_request a, b;
+    longint     label;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      name = $sformatf("reset with a locked read out, variant %0d", variant);
+      if (trace) note(name);
+      wait_quiet();
+      credit_mode = CREDIT_FULL;
+      open_window(0, MAIN_BASE, MAIN_LIMIT, 4'hf);
+      wait_quiet();
+      x = case_line();
+      set_host(4, 4, 1'b1, (variant == 0) ? 0 : 100, 100);
+      if (variant == 1) held_lines[x] = 1'b1;
+      wr_hold = variant >= 2;
+      a = add_one(x);
+      case (variant)
+        0: begin
+          while (a.arrive_cycle == NEVER || cycle < a.arrive_cycle + CHECK_DELAY + 4) @(posedge clk);
+          if (read_offered_cycle < a.arrive_cycle) begin
+            fail($sformatf("%s: read of A not presented before the reset", name));
+          end
+          reset_at(cycle + 1);
+        end
+        1: begin
+          while (a.read_cycle == NEVER) @(posedge clk);
+          reset_at(cycle + 2);
+        end
+        default: begin
+          while (a.write_valid_cycle == NEVER) @(posedge clk);
+          label = cycle + 2;
+          schedule(label, EVENT_WRITES_OPEN);
+          reset_at(label + variant - 2);
+          if ((variant == 3) != (a.write_cycle == label)) begin
+            fail($sformatf("%s: write of A taken in cycle %0d", name, a.write_cycle));
+          end
+        end
+      endcase
+      set_host(4, 4, 1'b1, 100, 100);
+      wr_hold = 1'b0;
+
+      void'(traffic.register_access(1'b1, win_limit_address(0), {16'd0, MAIN_LIMIT}));
+      void'(traffic.register_access(1'b1, win_ctrl_address(0), 64'hf));
+      b = add_one(x);
+      wait_credits();
+      wait_quiet(3000);
+      if (first_header_label != first_credit_label + 1) begin
+        fail($sformatf("%s: first header at %0d, first request credit at %0d", name,
+                       first_header_label, first_credit_label));
+      end
+      if (a.read_cycle != NEVER && variant == 0) begin
+        fail($sformatf("%s: read of A transferred in cycle %0d", name, a.read_cycle));
+      end
+      expect_result(name, b, STATUS_SC, variant == 3);
+      expect_line(name, x, 1 + (variant == 3));
+    end
+  endtask
+
+  // ===========================================================================
   // Tests
   // ===========================================================================
 
@@ -1138,6 +1931,12 @@ module amo_proxy_tb;
       end
       wait_quiet();
     end
+
+    case_release_allocation();
+    case_append_wake();
+    case_held_link_forward();
+    case_held_link_stall();
+    case_context_forward();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1541,6 +2340,9 @@ module amo_proxy_tb;
     end
     wait_quiet();
     check_exact_counts(pool[0], pool[3]);
+
+    case_error_waiter();
+    case_release_pair();
   endtask
 
   // With the block quiet and no clear in flight, the bounds of a COUNT
@@ -1559,6 +2361,58 @@ module amo_proxy_tb;
         note($sformatf("COUNT(%0d): %0d successes, %0d errors", r, success_low, error_low));
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Read responses by operand bank
+  // ---------------------------------------------------------------------------
+
+  // Tracker entries are handed out in turn over the four operand banks, so
+  // every fourth atomic of a burst shares a bank. All slots are filled with
+  // held reads, and the responses then come one per cycle, a bank at a time
+  // and rotated within the bank. With completion credits withheld and the
+  // completion FIFO full, every result is saved into the bank that the
+  // response path reads in the same cycle, which holds the ALU. With credits
+  // to spare, every write must still meet the uncontended limit.
+  task automatic bank_burst(bit credits_withheld, int rotation);
+    amo_request burst[$];
+    longint     start;
+    int         locks;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    // the fabric's credits are spent and the completion FIFO filled first
+    if (credits_withheld) begin
+      credit_mode = CREDIT_HOLD;
+      for (int i = 0; i < COMPLETION_GRANT + 140; i++) begin
+        void'(traffic.random_atomic(WORK_LINE + 42'h40000 + 42'(i)));
+      end
+      start = cycle;
+      while ((traffic.queue.size() > 0 || slots_busy > 0 || pending_reads.size() > 0 ||
+              cpl_granted > cpl_received) && cycle - start < 5000) @(posedge clk);
+    end
+
+    responses_held = 1'b1;
+    for (int i = 0; i < locks; i++) begin
+      burst.push_back(traffic.random_atomic(WORK_LINE + 42'h50000 + 42'(i)));
+    end
+    start = cycle;
+    while (slots_busy < locks && cycle - start < 2000) @(posedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < locks / 4; i++) begin
+        response_script.push_back(burst[bank + 4 * ((i + rotation) % (locks / 4))]);
+      end
+    end
+    responses_held = 1'b0;
+    start = cycle;
+    while ((response_script.size() > 0 || slots_busy > 0) && cycle - start < 5000) @(posedge clk);
+    credit_mode = CREDIT_FULL;
+    wait_quiet();
+  endtask
+
+  task automatic test_bank_burst();
+    preamble();
+    bank_burst(1'b0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1645,6 +2499,21 @@ module amo_proxy_tb;
       responses_held = 1'b0;
       wait_quiet();
     end
+
+    // The read channel is held while every slot allocates, so all slots
+    // but the first wait for the port and are then served lowest first.
+    set_host(4, 4, 1'b1, 0, 100);
+    for (int i = 0; i < config_model.locks + 2; i++) begin
+      void'(traffic.random_atomic(WORK_LINE + 42'(line_index)));
+      line_index++;
+    end
+    wait_cycles(4 * config_model.locks);
+    set_host(4, 4, 1'b1, 100, 100);
+    wait_quiet();
+
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      bank_burst(1'b1, rotation);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1730,6 +2599,9 @@ module amo_proxy_tb;
       void'(traffic.random_atomic(WORK_LINE + 42'(i % 150)));
     end
     wait_quiet();
+
+    case_sweep_credits();
+    case_reset_locked_read();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1794,6 +2666,7 @@ module amo_proxy_tb;
       "backpressure":  test_backpressure();
       "reset":         test_reset();
       "latency_sweep": test_latency_sweep();
+      "bank_burst":    test_bank_burst();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -234,6 +234,7 @@ package amo_ref_pkg;
     bit [127:0]  data;
 
     // events, in cycles; NEVER until they happen
+    longint      send_cycle;
     longint      arrive_cycle;
     longint      status_cycle;
     longint      read_cycle;
@@ -252,6 +253,7 @@ package amo_ref_pkg;
     bit          write_done;
 
     function new();
+      send_cycle        = 0;
       arrive_cycle      = NEVER;
       status_cycle      = NEVER;
       read_cycle        = NEVER;
