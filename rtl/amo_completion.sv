@@ -4,7 +4,9 @@
 
 module amo_completion
   import amo_pkg::*;
-(
+#(
+  parameter int LOCKS = 32
+) (
   input  logic              clk,
   input  logic              reset_n,
   input  logic              sync_reset_n,
@@ -80,15 +82,23 @@ module amo_completion
   // Reservations: FIFO entries and counter-queue entries
   // ---------------------------------------------------------------------------
 
-  logic [7:0] fifo_reserved;
-  logic [2:0] count_reserved;
-  logic       fifo_room;
-  logic       count_room;
-  logic       fifo_pop;
-  logic       count_done;
+  // Every slot's read can be answered in consecutive cycles, but the counter
+  // port finishes only one update every two cycles. The counter queue takes
+  // an update for every slot and for those still in the pipeline, so a burst
+  // of completions does not wait on the counters.
+  localparam int QUEUE_DEPTH = LOCKS + 4;
+  localparam int QUEUE_W     = $clog2(QUEUE_DEPTH);
+  localparam int RESERVE_W   = $clog2(QUEUE_DEPTH + 1);
+
+  logic [7:0]           fifo_reserved;
+  logic [RESERVE_W-1:0] count_reserved;
+  logic                 fifo_room;
+  logic                 count_room;
+  logic                 fifo_pop;
+  logic                 count_done;
 
   assign fifo_room  = fifo_reserved != 8'd128;
-  assign count_room = count_reserved != 3'd4;
+  assign count_room = count_reserved != RESERVE_W'(QUEUE_DEPTH);
 
   // ---------------------------------------------------------------------------
   // Saved completions, served in arrival order
@@ -230,12 +240,16 @@ module amo_completion
   logic [7:0]        number_requester;
   logic [9:0]        number_tag;
   logic [31:0]       number_data;
+  logic              number_owed;
+  logic              take_read;
 
   // results first, then saved results, then counter reads, then ingress
   assign take_number  = number_valid && !take_result && !serve_pending;
   assign direct_ready = !take_result && !serve_pending && !number_valid && !serve_issue
-                     && fifo_room && (direct_count_op == COUNT_NONE || count_room);
+                     && fifo_room && (direct_count_op == COUNT_NONE || count_room)
+                     && !(direct_count_op == COUNT_READ && number_owed);
   assign take_direct  = direct_valid && direct_ready;
+  assign take_read    = take_direct && direct_count_op == COUNT_READ;
   assign stage_load   = take_result || serve_pending || take_number || take_direct;
 
   assign ctx1_read_valid = take_result || serve_pending;
@@ -314,8 +328,9 @@ module amo_completion
       fifo_reserved  <= fifo_reserved + 8'(take_result || serve_issue || take_direct)
                       - 8'(fifo_pop);
       count_reserved <= count_reserved
-                      + 3'(take_result || serve_issue || (take_direct && direct_count_op != COUNT_NONE))
-                      - 3'(count_done);
+                      + RESERVE_W'(take_result || serve_issue
+                                   || (take_direct && direct_count_op != COUNT_NONE))
+                      - RESERVE_W'(count_done);
     end
   end
 
@@ -401,39 +416,64 @@ module amo_completion
   // Counter queue
   // ---------------------------------------------------------------------------
 
-  logic [3:0][1:0] queue_op;
-  logic [3:0][7:0] queue_index;
-  logic [3:0]      queue_error;
-  logic [3:0][7:0] queue_requester;
-  logic [3:0][9:0] queue_tag;
-  logic [1:0]      queue_head;
-  logic [1:0]      queue_tail;
-  logic [2:0]      queue_count;
-  logic            queue_pop;
+  // The oldest operation waits in the front register, which keeps the wide
+  // select of the queue off the counter port.
+  logic [QUEUE_DEPTH-1:0][1:0] queue_op;
+  logic [QUEUE_DEPTH-1:0][7:0] queue_index;
+  logic [QUEUE_DEPTH-1:0]      queue_error;
+  logic [QUEUE_W-1:0]          queue_head;
+  logic [QUEUE_W-1:0]          queue_tail;
+  logic [RESERVE_W-1:0]        queue_count;
+  logic                        front_load;
+  logic                        front_valid;
+  logic [1:0]                  front_op;
+  logic [7:0]                  front_index;
+  logic                        front_error;
+  logic [10:0]                 queue_oldest;
+  logic                        start_any;
+
+  // The ring is not a power of two long, so its read is written as compares.
+  always_comb begin
+    queue_oldest = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_head == QUEUE_W'(e)) begin
+        queue_oldest = {queue_op[e], queue_index[e], queue_error[e]};
+      end
+    end
+  end
+
+  assign front_load = queue_count != '0 && (!front_valid || start_any);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
+      front_valid <= 1'b0;
     end else begin
       if (count_push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail == QUEUE_W'(QUEUE_DEPTH - 1) ? '0 : queue_tail + 1'b1;
       end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+      if (front_load) begin
+        queue_head <= queue_head == QUEUE_W'(QUEUE_DEPTH - 1) ? '0 : queue_head + 1'b1;
       end
-      queue_count <= queue_count + 3'(count_push) - 3'(queue_pop);
+      queue_count <= queue_count + RESERVE_W'(count_push) - RESERVE_W'(front_load);
+      if (front_load) begin
+        front_valid <= 1'b1;
+      end else if (start_any) begin
+        front_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (count_push) begin
-      queue_op[queue_tail]        <= stage_count_op;
-      queue_index[queue_tail]     <= stage_tracked ? flit_requester : stage_count_index;
-      queue_error[queue_tail]     <= stage_status != STATUS_SC;
-      queue_requester[queue_tail] <= flit_requester;
-      queue_tag[queue_tail]       <= flit_tag;
+      queue_op[queue_tail]    <= stage_count_op;
+      queue_index[queue_tail] <= stage_tracked ? flit_requester : stage_count_index;
+      queue_error[queue_tail] <= stage_status != STATUS_SC;
+    end
+    if (front_load) begin
+      {front_op, front_index, front_error} <= queue_oldest;
     end
   end
 
@@ -447,22 +487,16 @@ module amo_completion
   logic [7:0]  update_index;
   logic        update_error;
   logic        number_read;
-  logic [1:0]  head_op;
-  logic        start_any;
   logic        start_update;
   logic        start_read;
   logic        start_clear;
   logic [31:0] incremented;
 
-  assign head_op = queue_op[queue_head];
+  assign start_any    = front_valid && !update_write;
+  assign start_update = start_any && front_op == COUNT_UPDATE;
+  assign start_read   = start_any && front_op == COUNT_READ;
+  assign start_clear  = start_any && front_op == COUNT_CLEAR;
 
-  assign start_any    = queue_count != 3'd0 && !update_write
-                     && !(head_op == COUNT_READ && (number_read || number_valid));
-  assign start_update = start_any && head_op == COUNT_UPDATE;
-  assign start_read   = start_any && head_op == COUNT_READ;
-  assign start_clear  = start_any && head_op == COUNT_CLEAR;
-
-  assign queue_pop  = start_any;
   assign count_done = start_any;
 
   assign incremented = update_error ? {cnt_rdata[31:16] + 16'd1, cnt_rdata[15:0]}
@@ -473,6 +507,7 @@ module amo_completion
       update_write <= 1'b0;
       number_read  <= 1'b0;
       number_valid <= 1'b0;
+      number_owed  <= 1'b0;
     end else begin
       update_write <= start_update;
       number_read  <= start_read;
@@ -481,17 +516,24 @@ module amo_completion
       end else if (take_number) begin
         number_valid <= 1'b0;
       end
+      if (take_read) begin
+        number_owed <= 1'b1;
+      end else if (take_number) begin
+        number_owed <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_update) begin
-      update_index <= queue_index[queue_head];
-      update_error <= queue_error[queue_head];
+      update_index <= front_index;
+      update_error <= front_error;
     end
-    if (start_read) begin
-      number_requester <= queue_requester[queue_head];
-      number_tag       <= queue_tag[queue_head];
+    // One counter read is in flight at a time, so its requester and tag can
+    // wait here from its acceptance and stay out of the counter queue.
+    if (take_read) begin
+      number_requester <= direct_requester;
+      number_tag       <= direct_tag;
     end
     if (number_read) begin
       number_data <= cnt_rdata;
@@ -501,7 +543,7 @@ module amo_completion
   // the sweep clears every counter before traffic starts
   assign cnt_ce    = sweep_valid || update_write || start_any;
   assign cnt_we    = sweep_valid || update_write || start_clear;
-  assign cnt_addr  = sweep_valid ? sweep_index : update_write ? update_index : queue_index[queue_head];
+  assign cnt_addr  = sweep_valid ? sweep_index : update_write ? update_index : front_index;
   assign cnt_wdata = update_write ? incremented : 32'd0;
 
   // ---------------------------------------------------------------------------
@@ -512,7 +554,11 @@ module amo_completion
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                    !(fifo_write && !fifo_pop && fifo_count == 8'd128));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   !(count_push && !queue_pop && queue_count == 3'd4));
+                   !(count_push && !front_load && queue_count == RESERVE_W'(QUEUE_DEPTH)));
+
+  // a counter read starts only after the one before it has reached the stage
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   start_read |-> !(number_read || number_valid));
 
   // a saved result never finds its list full
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

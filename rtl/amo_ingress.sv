@@ -499,8 +499,8 @@ module amo_ingress
   logic                 list_busy;
   logic [1:0]           list_bank;
 
-  logic [1:0]           retire_bank;
-  logic                 retire_spill;
+  logic [1:0]           return_bank;
+  logic                 return_spill;
   logic [3:0]           cache_full;
   logic [3:0]           cache_low;
   logic                 spill_any;
@@ -513,10 +513,45 @@ module amo_ingress
   logic [5:0]           spill_row;
   logic                 spill_done;
   logic                 refill_done;
-  logic                 retire_push;
+  logic                 return_push;
+  logic                 return_pop;
 
-  assign retire_bank  = retire_id[7:6];
-  assign retire_spill = retire_valid && cache_count[retire_bank] >= 3'd3;
+  logic [3:0][ID_W-1:0] return_entry;
+  logic [2:0]           return_count;
+  logic                 return_valid;
+  logic [ID_W-1:0]      return_id;
+  logic [2:0]           return_slot;
+
+  // Returning IDs pass through a queue of four and wait there while their
+  // cache is full and LNK is taken, so a burst of completions into one bank
+  // does not hold the completion stage.
+  assign return_valid = return_count != 3'd0;
+  assign return_id    = return_entry[0];
+  assign return_slot  = return_count - 3'(return_pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      return_count <= '0;
+    end else begin
+      return_count <= return_slot + 3'(retire_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_pop) begin
+      return_entry[2:0] <= return_entry[3:1];
+    end
+    if (retire_valid) begin
+      return_entry[return_slot[1:0]] <= retire_id;
+    end
+  end
+
+  // Returns land at most two cycles after this is seen, and the queue then
+  // still has room.
+  assign retire_room = return_count <= 3'd2;
+
+  assign return_bank  = return_id[7:6];
+  assign return_spill = return_valid && cache_count[return_bank] >= 3'd3;
 
   always_comb begin
     spill_any   = 1'b0;
@@ -540,10 +575,10 @@ module amo_ingress
   // A returning ID spills when its own cache is nearly full; otherwise the
   // newest ID of a nearly full cache spills, so the caches drain even when
   // no tracker entry returns.
-  assign spill_want  = !sweeping && !list_busy && (retire_spill || (!retire_valid && spill_any));
-  assign refill_want = !sweeping && !list_busy && !retire_valid && !spill_any && refill_any;
-  assign free_bank   = retire_spill ? retire_bank : spill_want ? spill_bank : refill_bank;
-  assign spill_row   = retire_spill ? retire_id[5:0]
+  assign spill_want  = !sweeping && !list_busy && (return_spill || (!return_valid && spill_any));
+  assign refill_want = !sweeping && !list_busy && !return_valid && !spill_any && refill_any;
+  assign free_bank   = return_spill ? return_bank : spill_want ? spill_bank : refill_bank;
+  assign spill_row   = return_spill ? return_id[5:0]
                                     : cache_row[spill_bank][cache_write[spill_bank] - 2'd1];
 
   assign free_valid = sweeping || spill_want || refill_want;
@@ -554,7 +589,9 @@ module amo_ingress
 
   assign spill_done  = spill_want && free_grant;
   assign refill_done = refill_want && free_grant;
-  assign retire_push = retire_valid && !(retire_spill && spill_done);
+  assign return_push = return_valid && !(return_spill && spill_done)
+                    && cache_count[return_bank] != 3'd4;
+  assign return_pop  = return_push || (return_spill && spill_done);
 
   // ---------------------------------------------------------------------------
   // Allocation turn
@@ -572,9 +609,9 @@ module amo_ingress
     for (int b = 0; b < 4; b++) begin
       logic [2:0] count_next;
       count_next = cache_count[b]
-                 + 3'((retire_push && retire_bank == 2'(b))
+                 + 3'((return_push && return_bank == 2'(b))
                       || (refill_done && free_bank == 2'(b)))
-                 - 3'(spill_done && !retire_spill && spill_bank == 2'(b));
+                 - 3'(spill_done && !return_spill && spill_bank == 2'(b));
       filled_kept[b]  = count_next != 3'd0;
       filled_moved[b] = count_next - 3'(turn == 2'(b)) != 3'd0;
     end
@@ -614,9 +651,9 @@ module amo_ingress
         logic push;
         logic spill;
         pop   = alloc_fire && turn == 2'(b);
-        push  = (retire_push && retire_bank == 2'(b))
+        push  = (return_push && return_bank == 2'(b))
              || (refill_done && free_bank == 2'(b));
-        spill = spill_done && !retire_spill && spill_bank == 2'(b);
+        spill = spill_done && !return_spill && spill_bank == 2'(b);
         if (pop) begin
           cache_read[b] <= cache_read[b] + 2'd1;
         end
@@ -646,21 +683,10 @@ module amo_ingress
       list_bank <= free_bank;
     end
     for (int b = 0; b < 4; b++) begin
-      if (retire_push && retire_bank == 2'(b)) begin
-        cache_row[b][cache_write[b]] <= retire_id[5:0];
+      if (return_push && return_bank == 2'(b)) begin
+        cache_row[b][cache_write[b]] <= return_id[5:0];
       end else if (refill_done && free_bank == 2'(b)) begin
         cache_row[b][cache_write[b]] <= list_head[b];
-      end
-    end
-  end
-
-  // Returns land at most two cycles after this is seen, and a cache of
-  // four then still has room.
-  always_comb begin
-    retire_room = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      if (cache_count[b] > 3'd2) begin
-        retire_room = 1'b0;
       end
     end
   end
@@ -901,9 +927,9 @@ module amo_ingress
   // Invariants
   // ---------------------------------------------------------------------------
 
-  // a returning ID always finds room in its cache
+  // a returning ID always finds room in the return queue
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-                   !(retire_push && cache_count[retire_bank] == 3'd4));
+                   !(retire_valid && return_slot == 3'd4));
 
   // operand write buffers never overflow
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -487,7 +487,9 @@ module amo_proxy
     .result_fail    (result_fail)
   );
 
-  amo_completion u_completion (
+  amo_completion #(
+    .LOCKS(LOCKS)
+  ) u_completion (
     .clk               (clk),
     .reset_n           (reset_n),
     .sync_reset_n      (sync_reset_n),
