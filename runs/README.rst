@@ -40,3 +40,13 @@ its cause and fix, is in the file named in the last column.
      - none
      - 8,118 before repair
      - r02_first_placement.rst
+   * - R03
+     - 3940896
+     - bench
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 8,256 (synthesis)
+     - r03_bank_burst.rst
