@@ -20,7 +20,7 @@ u_alu             5,813    680      1              720.8
 u_completion     11,112  3,024      2            1,626.5
 u_config          3,023    806      0              436.7
 top                  59      3      0                5.9
-total            57,183 13,087     16            8,118.1
+total            57,183  13,087     16           8,118.1
 ===============  ======  =========  ===========  ===============
 
 An earlier synthesis of a draft of the same RTL, by fan-out wire loads and

@@ -8,7 +8,7 @@ responses fall in one operand bank. With credits to spare and
 ``host_wr_ready`` high, a write must leave within 7 cycles of its response.
 It failed:
 
-.. code-block:: none
+::
 
    BENCH FAIL cycle 459: no write for #32 kind 1 size 3 requester 119 tag 0
    address 0000000101400670 8 cycles after its read response
@@ -26,9 +26,9 @@ the cache is full and LNK is busy, and the counter queue holds ``LOCKS`` + 4
 updates. The host write no longer waits for completion bookkeeping in this
 case.
 
-=========================================  ==========  ==========
+=========================================  ==============  ==============
 Figure                                     Before      After
-=========================================  ==========  ==========
+=========================================  ==============  ==============
 bank_burst, worst response to write        22 cycles   4 cycles
 workload, cycles per atomic                2.00        2.00
 cells (synthesis)                          57,183      57,468
@@ -36,7 +36,7 @@ registers                                  13,087      13,429
 synthesis estimate slack                   +41 ps      +32 ps
 sign-off coverage, lines and branches      100%        100%
 mutants caught, general and control        30/30, 19/20  28/30, 18/20
-=========================================  ==========  ==========
+=========================================  ==============  ==============
 
 Open after this run: a chain-heavy pattern (32 lines with six atomics each)
 still takes the saved path, without ALU holds in the scratch runs, and a
