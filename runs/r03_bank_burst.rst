@@ -27,15 +27,15 @@ updates. The host write no longer waits for completion bookkeeping in this
 case.
 
 =========================================  ==============  ==============
-Figure                                     Before      After
+Figure                                     Before          After
 =========================================  ==============  ==============
-bank_burst, worst response to write        22 cycles   4 cycles
-workload, cycles per atomic                2.00        2.00
-cells (synthesis)                          57,183      57,468
-registers                                  13,087      13,429
-synthesis estimate slack                   +41 ps      +32 ps
-sign-off coverage, lines and branches      100%        100%
-mutants caught, general and control        30/30, 19/20  28/30, 18/20
+bank_burst, worst response to write        22 cycles       4 cycles
+workload, cycles per atomic                2.00            2.00
+cells (synthesis)                          57,183          57,468
+registers                                  13,087          13,429
+synthesis estimate slack                   +41 ps          +32 ps
+sign-off coverage, lines and branches      100%            100%
+mutants caught, general and control        30/30, 19/20    28/30, 18/20
 =========================================  ==============  ==============
 
 Open after this run: a chain-heavy pattern (32 lines with six atomics each)
