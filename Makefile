@@ -12,7 +12,7 @@ SHELL      := /bin/bash
 RTL_FILES   := $(shell cat rtl/rtl.f)
 MODEL_FILES := $(wildcard models/*.sv)
 SDC_FILES   := sdc/amo_proxy_func.sdc sdc/amo_proxy_shift.sdc
-FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/setup.tcl
+FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
 STAMPS := $(BUILD)/stamps
 SYN    := $(BUILD)/synth
@@ -24,7 +24,7 @@ include tools/tools.mk
 # own checks: scan flush, reset, clock report, shares
 include scripts/checks.mk
 
-.PHONY: all test ci sim synth floorplan place cts route final eco eqcheck \
+.PHONY: all test ci sim synth floorplan place cts route final gds eco eqcheck \
         check-floorplan check-floorplan-bad early signoff views model clean FORCE
 
 all: final
@@ -49,7 +49,10 @@ $(STAMPS)/route.sum: $(PNR)/4_cts.odb FORCE
 	@scripts/stamp $@ $(PNR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
 
 $(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
-	@scripts/stamp $@ $(PNR)/5_route.odb $(FLOW_COMMON) flow/final.tcl
+	@scripts/stamp $@ $(PNR)/5_route.odb $(FLOW_COMMON) flow/final.tcl scripts/layout_picture.tcl
+
+$(STAMPS)/eco.sum: $(PNR)/6_final.odb FORCE
+	@scripts/stamp $@ $(PNR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl
 
 # -----------------------------------------------------------------------------
 # Function
@@ -85,6 +88,8 @@ place: $(PNR)/3_place.odb
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 final: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.odb
+eco: $(PNR)/7_eco.odb
 
 $(PNR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(PNR)
@@ -99,8 +104,14 @@ $(PNR)/4_cts.odb: $(STAMPS)/cts.sum
 $(PNR)/5_route.odb: $(STAMPS)/route.sum
 	$(call RUN_LAYOUT,route)
 
+# The final stage also streams 6_final.gds and draws 6_final.png.
 $(PNR)/6_final.odb: $(STAMPS)/final.sum
 	$(call RUN_LAYOUT,final)
+
+# Fixes after sign-off on the final database; FLOW_PARASITICS may name
+# sign-off's parasitics folder.
+$(PNR)/7_eco.odb: $(STAMPS)/eco.sum
+	$(call RUN_LAYOUT,eco)
 
 # -----------------------------------------------------------------------------
 # Checks

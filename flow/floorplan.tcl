@@ -174,10 +174,54 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# A strap that only clips the end of a macro's M4 supply pins gets no via
+# there (PDN-0110), so the M5 pair is shifted, one track at a time, to the
+# offset that keeps both straps farthest from every pin end.
+set strap_width   0.12
+set strap_spacing 0.072
+set strap_pitch   5.4
+set strap_step    0.048
+set pin_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] eq "M4"} {
+        lappend pin_ends [microns [$box xMin]] [microns [$box xMax]]
+      }
+    }
+  }
+}
+set strap_offset 0.3
+set best_clearance -1.0
+for {set step 0} {$step * $strap_step < $strap_pitch} {incr step} {
+  set offset [expr {0.3 + $step * $strap_step}]
+  set clearance 1.0
+  foreach end $pin_ends {
+    set phase [expr {fmod($end - $margin - $offset + $strap_pitch, $strap_pitch)}]
+    foreach center [list 0.0 [expr {$strap_width + $strap_spacing}] $strap_pitch] {
+      set distance [expr {abs($phase - $center) - $strap_width / 2}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set strap_offset $offset
+  }
+}
+puts [format "floorplan: M5 straps at offset %.3f um, %.3f um clear of the macros' pin ends" \
+  $strap_offset $best_clearance]
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 2.0 -extend_to_boundary

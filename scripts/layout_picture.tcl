@@ -18,10 +18,17 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
 }
 read_def $build/$stage.def
 
-# The power grid would hide the cells, and taps and endcaps add nothing.
-save_image -width 1000 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {{Misc/Detailed view} true} \
+# The power grid would hide the cells, and taps, endcaps and fill add
+# nothing. On a routed layout the signal wires would hide everything else, so
+# only the clock network's wires are drawn.
+set options {
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Instances/Physical/* false}
+  {{Misc/Detailed view} true}
+}
+if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
+  lappend options {Nets/Signal false} {Nets/Clock true}
+}
+save_image -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] \
   $build/$stage.png
