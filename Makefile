@@ -24,7 +24,7 @@ include tools/tools.mk
 # own checks: scan flush, reset, clock report, shares
 include scripts/checks.mk
 
-.PHONY: all test ci sim synth floorplan place cts route final gds eco eqcheck \
+.PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
         check-floorplan check-floorplan-bad early signoff views model clean FORCE
 
 all: final
@@ -117,7 +117,7 @@ $(PNR)/7_eco.odb: $(STAMPS)/eco.sum
 # Checks
 # -----------------------------------------------------------------------------
 
-eqcheck: $(PNR)/3_place.odb
+equivalence: $(PNR)/3_place.odb
 	$(PROVE_EQUAL)
 
 check-floorplan: $(PNR)/3_place.odb
