@@ -70,9 +70,3 @@ workload = "test=workload"
 fakeram7_64x256 = 3.0
 fakeram_256x64  = 3.0
 fakeram7_256x32 = 3.0
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_in*"]
-modes  = ["func"]
-reason = "scan chain inputs carry no function while scan_en is low"
