@@ -359,8 +359,11 @@ set ::clock_tree_built 1
 read_sdc sdc/amo_proxy_func.sdc
 estimate_parasitics -placement
 
+# Long nets of the scan enable tree, which the gate copies added to, read up
+# to a quarter slower extracted than estimated, so slew is repaired with
+# that margin.
 unset_dont_use $slvt_cells
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -skip_pin_swap
 
 # Hold is repaired at both corners, FF binding, with a margin for the

@@ -36,6 +36,9 @@ global_route -start_incremental
 # SRAM clocks that drifted from the offset
 retune_sram_clocks 10.0
 
+# slew and load limits, with a little in hand
+repair_design -slew_margin 5
+
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_pin_swap
 }

@@ -31,12 +31,16 @@ set aspect      1.6
 set site_width  0.054
 set row_height  0.270
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect}] $row_height]
-
 # 8 rows and 40 sites, so that rows and the kit's tracks stay in step
 set margin 2.16
+
+# The die, not the core, is 1.6:1, so the core height solves
+# aspect * h^2 + 2 * margin * (aspect - 1) * h = core area.
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set linear      [expr {2 * $margin * ($aspect - 1)}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+set core_height [snap $core_height $row_height]
+set core_width  [snap [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -46,8 +50,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um (%.3f:1), core %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # -----------------------------------------------------------------------------

@@ -69,9 +69,10 @@ check "utilization 54 +- 1 %" {
        $utilization $netlist_area $core_width $core_height]
 }
 
-check "aspect 1.6:1" {
-  set aspect [expr {$core_width / $core_height}]
-  list [expr {abs($aspect - 1.6) <= 0.01}] [format "%.3f" $aspect]
+check "outline 1.6:1" {
+  set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+  list [expr {abs($aspect - 1.6) <= 0.002}] [format "%.4f (die %.3f x %.3f um)" \
+    $aspect [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
 }
 
 # -----------------------------------------------------------------------------
