@@ -163,7 +163,16 @@ Atomics to one line serialize at L + w plus the wake, about
 56 + 5 + 1 = 62 cycles at L = 56. ``LOCKS`` = 24 would hold the full rate
 only up to L = 48 − 7 = 41, so the trial synthesis sets ``LOCKS`` within 32
 to 48. If the cell count at 32 is already above 50,000, ``LOCKS`` stays 32
-and the planned size is corrected.
+and the planned size is corrected. The trial synthesis counted 57,183 cells
+at ``LOCKS`` = 32, and 57,468 at the RTL freeze, so ``LOCKS`` is 32 and the
+planned size is about 57,500 cells.
+
+A slot with no waiters is freed in the cycle of the write acceptance
+(r = 1). A release that goes through the slot's pending bit (an error
+response, or a chain with waiters) is processed a cycle later, which the
+Murphi model of the pipeline takes as r = 2. The budget is then
+1 + 56 + 5 + 2 = 64 = 2 × ``LOCKS``, with no cycle in hand. The workload at
+L = 56 measures 2.00 cycles per atomic.
 
 4. Clocking
 ===========
@@ -298,10 +307,26 @@ views the macros take 12 × 33.25 × 46.8 + 2 × 16.72 × 42.0 +
 scan flops at 0.36 um² plus 40,000 other cells at about 0.085 um², or
 7,000 um². The core is then (20,780 + 7,000) / 0.54 = 51,440 um², and at
 1.6:1 it measures √(1.6 × 51,440) = 286.9 um by 179.3 um, on the placement
-grid 286.902 um (5,313 sites) by 179.28 um (664 rows). These are planning
-estimates. The outline frozen in the locked limits at RTL freeze replaces
-them, and if the plan does not fit at 54%, the floorplan changes and the
-utilization stays.
+grid 286.902 um (5,313 sites) by 179.28 um (664 rows). These were the
+planning estimates. If the plan does not fit at 54%, the floorplan changes
+and the utilization stays.
+
+The outline was frozen with the RTL. Synthesis gives 8,256 um² of cells, so
+the core is (20,780 + 8,256) / 0.54 = 53,770 um². The die adds 2.16 um on
+every side and is itself 1.6:1, so the core height h solves
+1.6 h² + 2 × 2.16 × 0.6 h = 53,770. The table gives the frozen figures on the
+placement grid.
+
+=====================  ==========================
+Figure                 Value
+=====================  ==========================
+Die                    298.944 × 186.840 um
+Die area               55,854.7 um²
+Aspect                 1.600:1
+Core                   294.624 × 182.520 um
+Core area              53,774.8 um²
+Utilization at start   54.0%
+=====================  ==========================
 
 7.2 Regions
 -----------

@@ -6,10 +6,13 @@ include = "signoff/amo_proxy.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/amo_proxy.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+synth = "$build/synth/amo_proxy.v"
+def   = "$build/pnr/6_final.def"
+gds   = "$build/pnr/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
