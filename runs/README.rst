@@ -4,7 +4,9 @@ amo_proxy: Run Table
 
 Each row is a run of the flow that decided something. Setup figures are at
 SS in the functional mode with 5% OCV and 30 ps uncertainty, hold figures at
-FF. Runs before the clock tree time ideal clocks. A record of each run, with
+FF. Runs before the clock tree time ideal clocks. Routed figures come from
+the flow's own extracted timing report of the final database, and the
+sign-off command's figures of the same run are in its record. A record of each run, with
 its cause and fix, is in the file named in the last column.
 
 .. list-table::
@@ -50,3 +52,23 @@ its cause and fix, is in the file named in the last column.
      - none
      - 8,256 (synthesis)
      - r03_bank_burst.rst
+   * - R04
+     - 7e8ec40
+     - sign-off
+     - +45.7
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 10,483 (routed)
+     - r04_first_routed_pass.rst
+   * - R05
+     - 6cada01
+     - sign-off
+     - +39.5
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 10,576 (routed)
+     - r05_frozen_outline.rst
