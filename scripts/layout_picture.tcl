@@ -8,6 +8,14 @@ set stage   3_place
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set output $build/$stage.png
+if {[info exists ::env(PICTURE_OUTPUT)]} {
+  set output $::env(PICTURE_OUTPUT)
+}
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -30,5 +38,5 @@ set options {
 if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
   lappend options {Nets/Signal false} {Nets/Clock true}
 }
-save_image -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] \
-  $build/$stage.png
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] \
+  $output
