@@ -326,6 +326,37 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route
 estimate_parasitics -global_routing
 
+# The tree builder balances each tap's tree on its own, so the trees can end
+# 20 to 30 ps apart, and the port registers sit at both ends of the band. A
+# tap whose registers come early takes the slower size that brings them
+# nearest the latest tap's.
+set tap_sizes {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R
+               BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set tap_registers {}
+foreach tap $taps {
+  dict set tap_registers $tap [register_pins_below [output_net $tap]]
+}
+set tap_means [lmap tap $taps {mean [lmap iterm [dict get $tap_registers $tap] {late_arrival $iterm}]}]
+set latest [tcl::mathfunc::max {*}$tap_means]
+unset_dont_touch [get_cells [lmap tap $taps {$tap getName}]]
+foreach tap $taps {
+  set best ""
+  set best_error 1e9
+  foreach size $tap_sizes {
+    replace_cell [$tap getName] $size
+    estimate_parasitics -global_routing
+    set error [expr {abs($latest - [mean [lmap iterm [dict get $tap_registers $tap] {late_arrival $iterm}]])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $size
+    }
+  }
+  replace_cell [$tap getName] $best
+  estimate_parasitics -global_routing
+  puts [format "cts: %s as %s, registers %.1f ps from the latest tap's" [$tap getName] $best $best_error]
+}
+set_dont_touch [get_cells [lmap tap $taps {$tap getName}]]
+
 foreach round {1 2} {
   dict for {pin entry} $srams {
     set early [size_sram_chain $pin [lindex $entry 2] {estimate_parasitics -global_routing}]
@@ -337,8 +368,8 @@ foreach round {1 2} {
   }
 }
 
-# The chains changed size, so they are legalized again.
-foreach inst $chain_cells {
+# The taps and chains changed size, so they are legalized again.
+foreach inst [concat $taps $chain_cells] {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -359,11 +390,8 @@ set ::clock_tree_built 1
 read_sdc sdc/amo_proxy_func.sdc
 estimate_parasitics -placement
 
-# Long nets of the scan enable tree, which the gate copies added to, read up
-# to a quarter slower extracted than estimated, so slew is repaired with
-# that margin.
 unset_dont_use $slvt_cells
-repair_design -slew_margin 25
+repair_limits 10
 repair_timing -setup -skip_pin_swap
 
 # Hold is repaired at both corners, FF binding, with a margin for the

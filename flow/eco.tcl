@@ -37,7 +37,7 @@ global_route -start_incremental
 retune_sram_clocks 10.0
 
 # slew and load limits, with a little in hand
-repair_design -slew_margin 5
+repair_limits 5
 
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -skip_pin_swap

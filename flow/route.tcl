@@ -31,7 +31,7 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 25
+repair_limits 10
 repair_timing -setup -skip_pin_swap
 set hold_margin 10
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin

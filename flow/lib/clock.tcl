@@ -278,3 +278,23 @@ proc retune_sram_clocks {drift} {
   }
   return $count
 }
+
+# Clock pins of the registers below a net, through buffers and gates.
+proc register_pins_below {root} {
+  set pins {}
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [clock_sinks [lindex $nets $index]] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [output_net $inst]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[is_register $inst]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}

@@ -47,3 +47,13 @@ proc core_box {} {
   return [list [microns [$core xMin]] [microns [$core yMin]] \
                [microns [$core xMax]] [microns [$core yMax]]]
 }
+
+# Repairs slew and load. The functional mode holds scan_en at 0, and the
+# timer then leaves the slews of the enable tree at their default, so repair
+# would pass its nets by, though sign-off holds them to the slew limit. The
+# case is lifted while the limits are repaired.
+proc repair_limits {slew_margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
