@@ -72,3 +72,13 @@ its cause and fix, is in the file named in the last column.
      - 0
      - 10,576 (routed)
      - r05_frozen_outline.rst
+   * - R06
+     - 37f775d
+     - routed, partial sign-off
+     - +36.7
+     - 0
+     - +9.8
+     - none
+     - 0
+     - routed, see record
+     - r06_scan_enable_slew.rst
