@@ -19,7 +19,7 @@ closer. The run is commit 37f775d.
 ==========================================  ==================  ==================
 Figure                                      R05                 R06
 ==========================================  ==================  ==================
-scan-enable pins over the slew limit        59 (0.392 ns)       see run table
+scan-enable pins over the slew limit        59 (0.392 ns)       0
 SS setup WNS (layout report)                +39.5 ps            +36.7 ps
 FF hold WNS (layout report)                 +7.4 ps             +9.8 ps
 clock insertion at SS                       278.9 to 327.6 ps   291.8 to 324.0 ps
@@ -30,6 +30,10 @@ hold buffers, share of cell area            6.10%               6.58%
 SLVT, share of cells                        5.98%               2.53%
 router DRC markers                          0                   0
 ==========================================  ==================  ==================
+
+A sign-off run of R06 limited to electrical, parasitics, slack and clocks
+passed electrical (13 of 13), parasitics and slack (42 of 42, both modes at
+SS, TT and FF). Its clocks check had not ended when this record was written.
 
 The R06 clock and share figures were measured by the project's clock report
 and share scripts on the final database during the flow work. The scan flush

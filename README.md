@@ -21,7 +21,7 @@ views are estimates.
 
 | Target | Limit | Measured | Judged by |
 | --- | --- | --- | --- |
-| Setup, every mode and corner | met | SS functional WNS +36.7 ps, TNS 0 | layout report; sign-off slack (R05: 42 of 42 items pass) |
+| Setup, every mode and corner | met | SS functional WNS +36.7 ps, TNS 0 | layout report; sign-off slack, 42 of 42 items in R05 and R06 |
 | Hold, every mode and corner | met | FF WNS +9.8 ps | layout report; sign-off slack |
 | Clock insertion, flops and SRAM pins | at most 350 ps | 291.8 to 324.0 ps at SS | clock report |
 | Skew across flops | at most 80 ps | 32.2 ps at SS | clock report |
@@ -33,7 +33,7 @@ views are estimates.
 | Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | bench |
 | Read data to write request | at most 7 cycles | 5 (4 by the bench's count) | bench, every atomic |
 | DRC, LVS | clean | R05: pass, pass | sign-off drc, lvs |
-| Slew, capacitance | Liberty and SDC limits | R05: 59 scan-enable pins over; R06: RESULT_R06 | sign-off electrical |
+| Slew, capacitance | Liberty and SDC limits | R05: 59 scan-enable pins over; R06: 13 of 13 items pass | sign-off electrical |
 | Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 1.600:1, 54.0% | floorplan check |
 | Cells (planned 50,000) | at most 100,000 | 57,468 at synthesis, LOCKS = 32 | sign-off size |
 
@@ -58,8 +58,9 @@ Closed:
 Open:
 
 - R05 failed the electrical check on 59 scan-enable pins (0.392 ns against
-  0.32 ns). R06 repairs them (run record R06), and its sign-off checks of
-  slew, slack, parasitics and clocks give RESULT_R06_LIST.
+  0.32 ns). R06 repairs them (run record R06): its sign-off checks passed
+  electrical (13 of 13), parasitics and slack (42 of 42), while its clocks
+  check had not ended when these figures were taken.
 - The checks of R05 that read the constraints in full (sdc, constrained,
   exceptions, clocks) and drc and mutants had not ended when these figures
   were taken. The R04 run, on an earlier layout of the same RTL and
