@@ -246,7 +246,8 @@ foreach pin $sram_pins {
   set sram_spread [dict get $sram_spreads [expr {$pin_x < $spread_x ? "west" : "east"}]]
   set feeder [add_clock_buffer clk_sram_${short}_feed BUFx4_ASAP7_75t_L [expr {$pin_x + $side}] $band_middle \
     [output_net $sram_spread]]
-  set mouth  [add_clock_buffer clk_sram_$short BUFx6f_ASAP7_75t_L [expr {$pin_x + $side}] $mouth_y [output_net $feeder]]
+  set mouth  [add_clock_buffer clk_sram_$short [lindex $mouth_sizes 0] [expr {$pin_x + $side}] $mouth_y \
+    [output_net $feeder]]
   dict set srams $pin [list $feeder $mouth [macro_partners $macro [[$pin getMTerm] getName]]]
   lappend trunk $feeder $mouth
 }

@@ -205,31 +205,36 @@ proc sram_chain {pin} {
 }
 
 # The SRAM clock pins arrive this much ahead of the registers that exchange
-# data with them, within a few ps.
-set sram_offset    50.0
-set sram_tolerance 4.0
+# data with them, within a few ps. Their slew stays under a limit at SS that
+# keeps them under sign-off's 60 ps at TT, which reads about 0.8 times SS.
+set sram_offset     50.0
+set sram_tolerance  4.0
+set sram_slew_limit 65.0
 
-set feeder_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# The feeder sets the delay. The hold buffers (HB) are the slow end, for the
+# macros in the band, whose feeders sit right beside the channel buffer, so
+# that no wire between them adds delay.
+set feeder_sizes {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+                  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
                   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Channel buffer sizes are tried in this order until one, with the best
-# feeder, comes within the tolerance: the usual size, faster ones for the
-# macros far from their spread buffer, and slower ones for the macros in the
-# band, which sit right beside their feeders, so that the feeder's size moves
-# their clock little.
-set mouth_sizes {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
-                 BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+# The channel buffer drives the channel's length and the 25 fF clock pin,
+# and only strong sizes keep that edge within the slew limit. They are tried
+# in this order until one, with the best feeder, comes within the tolerance.
+set mouth_sizes {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_L}
 
 # Sizes the chain so that the pin's clock comes nearest the offset before
-# the mean of its partners, and returns how far ahead it comes. The refresh
-# command brings the parasitics up to date after each change.
+# the mean of its partners, with its slew within the limit, and returns how
+# far ahead it comes. The refresh command brings the parasitics up to date
+# after each change.
 proc size_sram_chain {pin partners refresh} {
-  global sram_offset sram_tolerance feeder_sizes mouth_sizes
+  global sram_offset sram_tolerance sram_slew_limit feeder_sizes mouth_sizes
   lassign [sram_chain $pin] feeder mouth
   set target [expr {[mean [lmap iterm $partners {late_arrival $iterm}]] - $sram_offset}]
-  set best {}
+  set timing_pin [get_pins [pin_name $pin]]
+  set best [list [lindex $mouth_sizes 0] [lindex $feeder_sizes end]]
   set best_error 1e9
   foreach mouth_size $mouth_sizes {
     replace_cell [$mouth getName] $mouth_size
@@ -237,6 +242,9 @@ proc size_sram_chain {pin partners refresh} {
       replace_cell [$feeder getName] $size
       eval $refresh
       set error [expr {abs([late_arrival $pin] - $target)}]
+      if {[get_property $timing_pin slew_max] > $sram_slew_limit} {
+        continue
+      }
       if {$error < $best_error} {
         set best_error $error
         set best [list $mouth_size $size]
