@@ -129,8 +129,12 @@ check-floorplan-bad: $(PNR)/3_place.odb
 early: $(PNR)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
 
+# The own checks run first and the sign-off command after them, whatever
+# their result, so that one run gives both verdicts.
 signoff: final
-	$(SIGNOFF) run signoff/$(TOP).toml
+	checks=0; $(MAKE) checks || checks=$$?; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || exit $$?; \
+	exit $$checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,8 +8,11 @@ FLOW_HOME     ?= /opt/orfs/flow
 PYTHON        ?= python3
 
 # the latest netlist of the layout, and the stages that the layout checks read
+# The SRAM clock offsets are tuned again on the routed design, so the clock
+# report reads the final database. At 4_cts, on estimated wires, 12 SRAMs
+# stand outside 35 to 65 ps.
 CHECK_NETLIST ?= $(firstword $(wildcard $(PNR)/6_final.v) $(PNR)/3_place.v)
-CLOCK_STAGE   ?= 4_cts
+CLOCK_STAGE   ?= 6_final
 SHARES_STAGE  ?= 6_final
 
 include tools/checks_tools.mk
