@@ -27,3 +27,15 @@ RUN_LAYOUT = set -o pipefail; \
 RUN_LAYOUT_CHECK = set -o pipefail; \
 	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) \
 	$(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(PNR)/$(notdir $(1)).log
+
+# hand-off views: flow/views.tcl at corner $(1), and with $(2) = 1 also the
+# abstract, netlists and pin list; the abstract closes M1 to M7 beyond 2 um of
+# the edge and keeps the straps on M8 and M9
+RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(VIEW_THREADS) \
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_CORNER=$(1) VIEWS_EXTRAS=$(2) \
+	VIEWS_ABSTRACT='-edge_detail 2' \
+	$(LAYOUT_TOOL) -exit flow/views.tcl
+
+# a check script on the views
+RUN_VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(VIEW_THREADS) VIEWS_DIR=$(abspath $(VIEWS)) \
+	$(LAYOUT_TOOL) -exit $(1)
