@@ -136,6 +136,55 @@ signoff: final
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || exit $$?; \
 	exit $$checks
 
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+VIEW_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+VIEW_FILES   := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+                $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP)_pins.csv
+
+views: $(VIEWS)/check.txt
+
+# One session for each corner, side by side. The SS session also writes the
+# abstract, the netlists and the pin list. The clock report runs first, so
+# that no more than three sessions share the threads.
+$(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
+	rm -f $(VIEW_FILES)
+	$(call RUN_VIEWS,SS,1) > $(VIEWS)/views_SS.log 2>&1 & ss=$$!; \
+	$(call RUN_VIEWS,TT,0) > $(VIEWS)/views_TT.log 2>&1 & tt=$$!; \
+	$(call RUN_VIEWS,FF,0) > $(VIEWS)/views_FF.log 2>&1 & ff=$$!; \
+	status=0; \
+	for pid in $$ss $$tt $$ff; do wait $$pid || status=1; done; \
+	grep -h -e WARNING -e ERROR $(VIEWS)/views_*.log | sort | uniq -c; \
+	if [ $$status -ne 0 ]; then \
+	  tail -n 5 $(VIEWS)/views_*.log; rm -f $(VIEW_FILES); exit 1; \
+	fi
+
+$(VIEWS)/$(TOP).gds: $(PNR)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(PNR)/6_final.gds $@
+
+$(VIEWS)/$(TOP)_%.sdc: sdc/$(TOP)_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/clock_report.txt: $(PNR)/6_final.odb
+	$(MAKE) clock-report CLOCK_STAGE=6_final
+	mkdir -p $(VIEWS)
+	cp $(CHECKS)/clock_report_6_final.txt $@
+
+# Every view is read back in a fresh session, and the fast timing model must
+# have the fast clock-to-output.
+$(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+                    $(VIEWS)/clock_report.txt scripts/check_views.tcl scripts/view_arcs.py
+	cmp $(PNR)/6_final.gds $(VIEWS)/$(TOP).gds
+	set -o pipefail; $(call RUN_VIEWS_CHECK,scripts/check_views.tcl) 2>&1 | tee $@.new
+	set -o pipefail; $(PYTHON) scripts/view_arcs.py $(foreach corner,FF TT SS,$(VIEWS)/$(TOP)_$(corner).lib) \
+	  | tee -a $@.new
+	mv $@.new $@
+
 clean:
 	rm -rf $(BUILD)/*
 

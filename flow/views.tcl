@@ -1,0 +1,182 @@
+# =============================================================================
+# views.tcl: hand-off views of the final layout at one corner
+# =============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set build    $::env(FLOW_BUILD)
+set views    $::env(VIEWS_DIR)
+set corner   $::env(VIEWS_CORNER)
+set top      amo_proxy
+set macros   {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+
+if {$corner ni {SS TT FF}} {
+  error "views: VIEWS_CORNER is SS, TT or FF, not '$corner'"
+}
+set_thread_count $::env(FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# Liberty: this corner alone
+# -----------------------------------------------------------------------------
+
+# With a second corner loaded, the timing model takes the slow clock-to-output
+# into the fast view as well, which would hide hold misses at the top.
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+              SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} $releases {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+
+# the SRAMs have a typical view only, derated by the SDC
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $build/6_final.odb
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off extracts every corner in OpenROAD from the final DEF, with model 0
+# of the kit's single rule set, unscaled. The views take the same extraction,
+# so each corner's SPEF is the one that sign-off times. A max or min RC
+# scaling would make them disagree. The layout tool's own extraction read 8%
+# more capacitance than OpenROAD's on this layout, which cost 13 ps of SS
+# setup slack, so it is not used here.
+set spef $views/${top}_$corner.spef
+exec env EXTRACT_DEF=$build/6_final.def EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit scripts/extract_spef.tcl \
+  >@ stdout 2>@ stderr
+read_spef $spef
+
+# -----------------------------------------------------------------------------
+# Constraints: functional mode without driving cells
+# -----------------------------------------------------------------------------
+
+# A driving cell on clk would be counted into every arc of the model.
+set ::env(SDC_DRIVERS) 0
+set ::clock_tree_built 1
+read_sdc sdc/amo_proxy_func.sdc
+
+# -----------------------------------------------------------------------------
+# Timing model and slack
+# -----------------------------------------------------------------------------
+
+write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top \
+  $views/${top}_$corner.lib
+
+set report $views/${top}_$corner.timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 1 -format summary >> $report
+
+if {!$::env(VIEWS_EXTRAS)} {
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Abstract and netlists
+# -----------------------------------------------------------------------------
+
+# The make include gives the options. M1 to M7 must be closed to the top's
+# router, while M8 and M9 keep the block's straps, which the chip grid joins.
+write_abstract_lef {*}$::env(VIEWS_ABSTRACT) $views/$top.lef
+
+write_verilog -remove_cells {TAPCELL_* FILLER*} $views/$top.v
+write_verilog -include_pwr_gnd $views/$top.pg.v
+
+# -----------------------------------------------------------------------------
+# Pin list
+# -----------------------------------------------------------------------------
+
+# The constraint of each port is read back from the timer, which writes one
+# line for each port of a bus.
+set constraints $views/${top}_func.written.sdc
+write_sdc -digits 1 $constraints
+set handle [open $constraints]
+set text [string map [list "\\\n" " "] [read $handle]]
+set constrained {}
+foreach line [split $text \n] {
+  if {[regexp {^set_(input|output)_delay (\S+) .* -max } $line -> side value]} {
+    set kind ${side}_delay
+  } elseif {[regexp {^set_max_delay .* (\S+)$} $line -> value]} {
+    set kind max_delay
+  } elseif {[regexp {^create_clock .*-period (\S+) } $line -> value]} {
+    set kind clock_period
+  } elseif {[regexp {^set_case_analysis (\S+) } $line -> value]} {
+    set kind case_analysis
+  } else {
+    continue
+  }
+  foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $line] {
+    dict set constrained $port [list $kind $value]
+  }
+}
+close $handle
+file delete $constraints
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [$block getDefUnits]
+
+set widths {}
+foreach bterm [$block getBTerms] {
+  regexp {^([^\[]+)} [$bterm getName] -> base
+  dict incr widths $base
+}
+
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set bit ""
+  set base $name
+  regexp {^([^\[]+)\[(\d+)\]$} $name -> base bit
+
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    error "views: port $name has no pin shape"
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+
+  set gaps [list \
+    west  [expr {$x - [$die xMin]}] \
+    east  [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] \
+    north [expr {[$die yMax] - $y}]]
+  set side west
+  foreach {edge gap} $gaps {
+    if {$gap < [dict get $gaps $side]} {
+      set side $edge
+    }
+  }
+
+  set kind ""
+  set value ""
+  if {[dict exists $constrained $name]} {
+    lassign [dict get $constrained $name] kind value
+  }
+  lappend rows [list $name $base $bit [dict get $widths $base] \
+    [string tolower [$bterm getIoType]] $layer $side \
+    [format %.3f [expr {$x / $microns}]] [format %.3f [expr {$y / $microns}]] \
+    $kind $value]
+}
+
+set handle [open $views/${top}_pins.csv w]
+puts $handle "port,bus,bit,width,direction,layer,side,x_um,y_um,constraint,value"
+foreach row [lsort -dictionary -index 0 $rows] {
+  puts $handle [join $row ,]
+}
+close $handle
+puts "views: [llength $rows] ports in ${top}_pins.csv"
