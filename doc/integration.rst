@@ -49,12 +49,11 @@ from a registered copy of the synchronizer's output.
 3. Timing views
 ===============
 
-The Liberty views are written at SS, TT and FF, each in a session with one
-corner loaded and from constraints without driving cells, so the fast view
-keeps the fast clock-to-output. Port budgets count from the mean arrival of
-the clock at the port registers, which the flow balances within 30 ps of one
-another. Paths from the SRAMs are timed with a 10% derate on their
-typical-only views, so those figures are estimates.
+The timing models of section 6 count from the ``clk`` pin, so every arc
+includes the block's own clock insertion. Port budgets in the SDC count from
+the mean arrival of the clock at the port registers, which the flow balances
+within 30 ps of one another. Paths from the SRAMs are timed with a 10% derate
+on their typical-only views, so those figures are estimates.
 
 4. Power
 ========
@@ -73,3 +72,84 @@ except the two reset synchronizer stages is on a chain. The chains invert
 from stage to stage, so a pattern emerges at ``scan_out`` inverted when the
 chain holds an odd number of flops. The chain lengths are written with the
 layout. Clock gates open while ``scan_en`` is high.
+
+6. Hand-off views
+=================
+
+``make views`` writes the views of the final layout (``build/pnr/6_final.odb``)
+into ``build/views``. The table lists them.
+
+=================================  ============================================
+File                               Content
+=================================  ============================================
+``amo_proxy.gds``                  routed layout merged with the cells, a copy
+                                   of ``6_final.gds`` (the fake RAMs are empty
+                                   cells)
+``amo_proxy.lef``                  abstract with the pins, M1 to M7 closed
+                                   beyond 2 um of the edge, and the block's
+                                   straps on M8 and M9
+``amo_proxy.v``                    netlist without taps and fillers
+``amo_proxy.pg.v``                 netlist of every cell, with ``VDD`` and
+                                   ``VSS``
+``amo_proxy_SS.lib`` (TT, FF)      timing model of the corner
+``amo_proxy_SS.spef`` (TT, FF)     parasitics of the corner
+``amo_proxy_SS.timing.rpt``        slack and clock latency in the session that
+(TT, FF)                           wrote the model
+``amo_proxy_pins.csv``             pin list
+``amo_proxy_func.sdc``,            constraints of both modes
+``amo_proxy_shift.sdc``
+``clock_report.txt``               insertion delay and skew for each flop group
+                                   and SRAM, from the clock report of the final
+                                   layout
+``check.txt``                      result of the read-back check
+=================================  ============================================
+
+Each corner is written in a session of its own, with that corner's Liberty of
+the RVT, LVT and SLVT cells and the typical SRAM views alone. With a second
+corner loaded, the fast model would take the slow clock-to-output and hide hold
+misses at the top. The functional SDC is read with ``SDC_DRIVERS=0``, because a
+driving cell on ``clk`` would be counted into every arc. Parasitics are
+extracted as sign-off extracts them, from the final DEF with the kit's rules,
+unscaled. ASAP7 has a single set of rules, so the SPEF files of the three
+corners are the same, and each is the one that sign-off times at that corner.
+The timing models lack the functional mode's bound and hold exception on
+``scan_out``, which the top constrains itself.
+
+The pin list has one row for each port bit. Its columns are the port, bus, bit
+and bus width, the direction, the pin layer, the nearest die edge, the pin
+centre (``x_um``, ``y_um``) and the port's constraint in the functional SDC.
+The value of an input or output delay, a ``max_delay`` bound and the clock
+period is in ps. Input and output delays count from the mean clock arrival at
+the port registers.
+
+``make views`` fails unless every view is present and non-empty, the GDS equals
+the final one, and a fresh session reads back both netlists, the SPEF files
+(every loaded net annotated), both SDC files, the LEF and the three models,
+each with the 1,742 signal ports of the pin list. The clock-to-output of the
+models must also grow from FF to TT to SS.
+
+The table gives the worst port arcs of the three models, from ``make views`` on
+commit ccbcbfa with the final layout built from commit eaca4ee. Each figure is
+the first entry of its tables (ideal edges, least load).
+
+==============================  ========  ========  ========
+Arc (ps)                        FF        TT        SS
+==============================  ========  ========  ========
+Setup, ``req_*``                -75.7     -66.7     -38.1
+Hold, ``req_*``                 164.1     183.5     220.2
+Clock to ``cpl_*``, late        290.9     355.4     473.0
+Clock to ``cpl_*``, early       231.0     278.1     362.2
+==============================  ========  ========  ========
+
+The next table gives the worst slack in the same sessions. Note that inputs
+there switch with ideal edges, since the SDC's drivers are left out. The hold
+slack of ``req_data[244]`` at FF is 1.6 ps there, and 13.5 ps in a session of
+the same kind with the SDC's drivers (``SDC_DRIVERS=1``).
+
+======  ==================  =================
+Corner  Setup slack (ps)    Hold slack (ps)
+======  ==================  =================
+SS      +34.7               +18.8
+TT      +207.4              +7.8
+FF      +293.7              +1.6
+======  ==================  =================

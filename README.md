@@ -51,6 +51,8 @@ Closed:
 - The layout is routed and merged to GDS on the frozen outline, with no router
   DRC marker, and meets every clock, hold-buffer, SLVT and utilization target
   of the project's own scripts.
+- `make views` writes the hand-off views of the final layout and reads each
+  of them back (section 6 of [doc/integration.rst](doc/integration.rst)).
 - The whole sign-off run of R05 passed lock, size, design, structure,
   coverage, crossings, placement, equiv, rtl, grid, lvs, bench, gatesim,
   power, slack (42 of 42), corners, macros, routing and ir.
@@ -66,8 +68,7 @@ Open:
   were taken. The R04 run, on an earlier layout of the same RTL and
   constraints, passed drc and mutants.
 - The scan flush and the four-state reset check were last run on R05's
-  netlist. The hand-off views (LEF, Liberty per corner, SPEF per corner) have
-  no make target yet.
+  netlist.
 - The locked limits do not yet hold the frozen outline (298.944 x 186.840 um).
 
 ## Building and testing
@@ -85,6 +86,7 @@ sign-off. `make model` runs the Murphi models of the lock protocol (outside CI).
 | `make floorplan`, `place`, `cts`, `route`, `final` | `build/pnr/N_stage.odb`, with DEF, netlist, timing report and picture |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make checks` | scan flush, four-state reset check, clock report, shares |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlists, Liberty and SPEF for each corner, pin list, SDC, clock report |
 | `make signoff` | the full sign-off run of `signoff/amo_proxy.toml` |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
