@@ -9,6 +9,9 @@ SIGNOFF    ?= signoff
 PYTHON     ?= python3
 SHELL      := /bin/bash
 
+# the flow's platform files, for synthesis, layout and the checks
+export FLOW_HOME ?= /opt/orfs/flow
+
 RTL_FILES   := $(shell cat rtl/rtl.f)
 MODEL_FILES := $(wildcard models/*.sv)
 SDC_FILES   := sdc/amo_proxy_func.sdc sdc/amo_proxy_shift.sdc
