@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=latency_sweep",
-      "+test=bank_burst"
+      "+test=bank_burst",
+      "+test=counter_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2364,6 +2364,49 @@ module amo_proxy_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // counter_fill: counted completions faster than the counters
+  // ---------------------------------------------------------------------------
+
+  // Every slot owns a line with one waiter behind it, and all reads are held
+  // until the waiters are in place. The host then answers in every second
+  // cycle while refused atomics arrive at full rate, so a counted completion
+  // is ready in nearly every cycle for about 150 cycles. The counts of the
+  // requesters must still come out exact.
+  task automatic test_counter_fill();
+    int         first_requester = 64;
+    int         requesters      = 16;
+    int         refused         = 64;
+    amo_request last;
+    longint     start;
+
+    preamble();
+    set_host(2, 2, 1'b1, 100, 100);
+    traffic.error_percent = 10;
+    responses_held = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < config_model.locks; s++) begin
+        last = traffic.random_atomic(WORK_LINE + 42'h60000 + 42'(s),
+                                     first_requester + rng.range(0, requesters - 1));
+      end
+    end
+    wait_settled(last);
+
+    for (int i = 0; i < refused; i++) begin
+      void'(traffic.malformed_atomic(WORK_LINE + 42'h61000 + 42'(i),
+                                     first_requester + rng.range(0, requesters - 1)));
+    end
+    start = cycle;
+    while ((slots_busy > 0 || pending_reads.size() > 0) && cycle - start < 2000) begin
+      responses_held = !responses_held;
+      @(posedge clk);
+    end
+    responses_held        = 1'b0;
+    traffic.error_percent = 0;
+    wait_quiet();
+    check_exact_counts(first_requester, first_requester + requesters - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Read responses by operand bank
   // ---------------------------------------------------------------------------
 
@@ -2667,6 +2710,7 @@ module amo_proxy_tb;
       "reset":         test_reset();
       "latency_sweep": test_latency_sweep();
       "bank_burst":    test_bank_burst();
+      "counter_fill":  test_counter_fill();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
