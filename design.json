@@ -48,7 +48,8 @@
       "+test=reset",
       "+test=latency_sweep",
       "+test=bank_burst",
-      "+test=counter_fill"
+      "+test=counter_fill",
+      "+test=credit_trickle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,14 +39,19 @@ module amo_proxy_tb;
   localparam int CREDIT_RANDOM    = 3;
   localparam int CREDIT_EXACT     = 4;
   localparam int CREDIT_ECHO      = 5;
+  localparam int CREDIT_COUNTED   = 6;
 
   // Fixed latencies of the block, used only to place directed stimulus: a
   // header sent at label h reaches the conflict check in cycle h + 7, and a
   // slot released by a write accepted at label w, or by an error response
-  // accepted at label e, is processed in cycle w + 1 or e + 5.
-  localparam int CHECK_DELAY   = 7;
-  localparam int WRITE_RELEASE = 1;
-  localparam int ERROR_RELEASE = 5;
+  // accepted at label e, is processed in cycle w + 1 or e + 5. With the
+  // completion FIFO of 128 entries full, the result of a response accepted
+  // at label r is saved in cycle r + 5.
+  localparam int CHECK_DELAY     = 7;
+  localparam int WRITE_RELEASE   = 1;
+  localparam int ERROR_RELEASE   = 5;
+  localparam int SAVE_DELAY      = 5;
+  localparam int COMPLETION_FIFO = 128;
 
   localparam int EVENT_RELEASE     = 0;
   localparam int EVENT_WRITES_OPEN = 1;
@@ -311,6 +316,7 @@ module amo_proxy_tb;
   // fabric completion side
   int     credit_mode    = CREDIT_FULL;
   int     credit_percent = 100;
+  int     credit_budget  = 0;
   int     exact_offsets[$];
   int     cpl_granted    = 0;
   int     cpl_received   = 0;
@@ -502,6 +508,10 @@ module amo_proxy_tb;
         if (offset > exact_offsets[$] && cpl_granted - cpl_received < exact_offsets.size()) begin
           cpl_credit = 1'b1;
         end
+      end
+      CREDIT_COUNTED: begin
+        cpl_credit = room && credit_budget > 0;
+        if (cpl_credit) credit_budget--;
       end
       default:          cpl_credit = 1'b0;
     endcase
@@ -2410,6 +2420,19 @@ module amo_proxy_tb;
   // Read responses by operand bank
   // ---------------------------------------------------------------------------
 
+  // The fabric's credits are spent and the completion FIFO filled, and no
+  // credit is returned until the caller sets another credit mode.
+  task automatic spend_completion_credits(bit [41:0] first_line);
+    longint start;
+    credit_mode = CREDIT_HOLD;
+    for (int i = 0; i < COMPLETION_GRANT + 140; i++) begin
+      void'(traffic.random_atomic(first_line + 42'(i)));
+    end
+    start = cycle;
+    while ((traffic.queue.size() > 0 || slots_busy > 0 || pending_reads.size() > 0 ||
+            cpl_granted > cpl_received) && cycle - start < 5000) @(posedge clk);
+  endtask
+
   // Tracker entries are handed out in turn over the four operand banks, so
   // every fourth atomic of a burst shares a bank. All slots are filled with
   // held reads, and the responses then come one per cycle, a bank at a time
@@ -2424,15 +2447,8 @@ module amo_proxy_tb;
 
     set_host(2, 2, 1'b1, 100, 100);
     locks = config_model.locks;
-    // the fabric's credits are spent and the completion FIFO filled first
     if (credits_withheld) begin
-      credit_mode = CREDIT_HOLD;
-      for (int i = 0; i < COMPLETION_GRANT + 140; i++) begin
-        void'(traffic.random_atomic(WORK_LINE + 42'h40000 + 42'(i)));
-      end
-      start = cycle;
-      while ((traffic.queue.size() > 0 || slots_busy > 0 || pending_reads.size() > 0 ||
-              cpl_granted > cpl_received) && cycle - start < 5000) @(posedge clk);
+      spend_completion_credits(WORK_LINE + 42'h40000);
     end
 
     responses_held = 1'b1;
@@ -2456,6 +2472,132 @@ module amo_proxy_tb;
   task automatic test_bank_burst();
     preamble();
     bank_burst(1'b0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Saved completion read while its operand entry is still buffered
+  // ---------------------------------------------------------------------------
+
+  // Completions that the block holds beyond a full completion FIFO, counted
+  // when no response is in its pipeline
+  function automatic int saved_completions();
+    int finished;
+    finished = 0;
+    foreach (traffic.outstanding[key]) begin
+      if (traffic.outstanding[key].status_cycle != NEVER) finished++;
+    end
+    return finished - COMPLETION_FIFO;
+  endfunction
+
+  // Exactly count completion credits are granted, and the fabric then holds
+  // the rest back again.
+  task automatic let_completions_out(int count);
+    longint start;
+    int     target;
+    if (count <= 0) return;
+    target        = cpl_received + count;
+    credit_budget = count;
+    credit_mode   = CREDIT_COUNTED;
+    start = cycle;
+    while (cpl_received < target && cycle - start < 2000) @(posedge clk);
+    if (cpl_received < target) begin
+      fail($sformatf("%0d of %0d completions let out", count - (target - cpl_received), count));
+    end
+  endtask
+
+  // The completion FIFO is full and the saved completions are let out
+  // first. Every slot then holds a read, and X is appended to one of the
+  // lines in the cycle in which the result of owner 0 is saved, into the
+  // operand bank that X takes. X later completes through the saved path,
+  // and its completion is let out while the responses of owners 2, 6, 10
+  // and so on, which share another bank, come one per cycle and are saved
+  // too. Each call allocates 33 tracker entries, so four calls in a row
+  // give X each of the four banks.
+  task automatic case_saved_forward(ref amo_request appended[$]);
+    string      name = "saved completion beside a full operand buffer";
+    bit [41:0]  lines[$];
+    amo_request owners[$];
+    amo_request x;
+    longint     release_label;
+    longint     start;
+    int         locks;
+
+    locks = config_model.locks;
+    set_host(2, 2, 1'b1, 100, 100);
+    let_completions_out(saved_completions());
+    for (int i = 0; i < locks; i++) begin
+      lines.push_back(case_line());
+      held_lines[lines[i]] = 1'b1;
+      owners.push_back(add_one(lines[i]));
+    end
+    foreach (owners[i]) wait_read(owners[i]);
+    wait_cycles(10);
+
+    release_label = cycle + 20;
+    schedule(release_label, EVENT_RELEASE, lines[0]);
+    x = add_one(lines[1], release_label + SAVE_DELAY - CHECK_DELAY);
+    wait_until(release_label + 30);
+    expect_timing(name, "owner 0 response", owners[0].response_cycle, release_label);
+    expect_timing(name, "arrival of X", x.arrive_cycle, x.send_cycle);
+
+    held_lines.delete(lines[1]);
+    wait_read(x);
+    while (x.response_cycle == NEVER) @(posedge clk);
+    wait_cycles(12);
+    let_completions_out(saved_completions() - 1);
+
+    release_label = cycle + 4;
+    for (int k = 0; k < locks / 4; k++) begin
+      schedule(release_label + k, EVENT_RELEASE, lines[2 + 4 * k]);
+    end
+    wait_until(release_label + 8);
+    credit_budget = 1;
+    wait_cycles(40);
+    foreach (lines[i]) held_lines.delete(lines[i]);
+    credit_mode = CREDIT_HOLD;
+    start = cycle;
+    while ((slots_busy > 0 || pending_reads.size() > 0) && cycle - start < 2000) @(posedge clk);
+    expect_line(name, lines[1], 2);
+    appended.push_back(x);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // credit_trickle: completion credits slower than the atomics
+  // ---------------------------------------------------------------------------
+
+  // The fabric spends its completion credits and lets the completion FIFO
+  // fill, and the directed case above is played on each operand bank. Then
+  // credits come at random, below the rate of atomics to distinct lines
+  // that arrive at full rate, and the host answers after a short latency,
+  // in order or not. The block holds back far more completions than it
+  // tracks requests, and every one must still carry its own requester, tag
+  // and value.
+  task automatic test_credit_trickle();
+    int         credit_share[4] = '{46, 49, 46, 49};
+    int         line_index;
+    amo_request appended[$];
+
+    preamble();
+    set_host(2, 2, 1'b1, 100, 100);
+    spend_completion_credits(WORK_LINE + 42'h40000);
+    repeat (4) case_saved_forward(appended);
+
+    line_index = 0;
+    credit_mode = CREDIT_RANDOM;
+    foreach (credit_share[phase]) begin
+      set_host(2, 20, phase < 2, 100, 100);
+      credit_percent = credit_share[phase];
+      for (int i = 0; i < 600; i++) begin
+        void'(traffic.random_atomic(WORK_LINE + 42'(line_index)));
+        line_index++;
+      end
+      wait_queue_below(1);
+    end
+    credit_mode = CREDIT_FULL;
+    wait_quiet();
+    foreach (appended[i]) begin
+      expect_result("saved completion beside a full operand buffer", appended[i], STATUS_SC, 1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2701,17 +2843,18 @@ module amo_proxy_tb;
     wait_cycles(2);
 
     case (test_name)
-      "workload":      test_workload();
-      "hotline":       test_hotline();
-      "random":        test_random();
-      "config":        test_config();
-      "errors":        test_errors();
-      "backpressure":  test_backpressure();
-      "reset":         test_reset();
-      "latency_sweep": test_latency_sweep();
-      "bank_burst":    test_bank_burst();
-      "counter_fill":  test_counter_fill();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "hotline":        test_hotline();
+      "random":         test_random();
+      "config":         test_config();
+      "errors":         test_errors();
+      "backpressure":   test_backpressure();
+      "reset":          test_reset();
+      "latency_sweep":  test_latency_sweep();
+      "bank_burst":     test_bank_burst();
+      "counter_fill":   test_counter_fill();
+      "credit_trickle": test_credit_trickle();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_quiet();
