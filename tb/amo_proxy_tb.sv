@@ -189,7 +189,10 @@ module amo_proxy_tb;
     endfunction
 
     function bit [7:0] pick_requester(int requester);
-      return (requester < 0) ? 8'(rng.range(0, REQUESTERS - 1)) : 8'(requester);
+      if (requester < 0) begin
+        return 8'(rng.range(0, REQUESTERS - 1));
+      end
+      return 8'(requester);
     endfunction
 
     function amo_request atomic(
@@ -232,7 +235,11 @@ module amo_proxy_tb;
       bit         inject;
 
       kind     = rng.range(KIND_FETCH_ADD, KIND_COMPARE_SWAP);
-      size     = (kind == KIND_COMPARE_SWAP) ? rng.range(2, 4) : rng.range(2, 3);
+      if (kind == KIND_COMPARE_SWAP) begin
+        size = rng.range(2, 4);
+      end else begin
+        size = rng.range(2, 3);
+      end
       bytes    = 1 << size;
       offset   = rng.range(0, 64 / bytes - 1) * bytes;
       operand0 = rng.next128();
@@ -269,8 +276,13 @@ module amo_proxy_tb;
       address  = {16'd0, line, 6'd0};
       case (reason)
         0: kind = reserved[rng.range(0, reserved.size() - 1)];
-        1: size = (kind == KIND_COMPARE_SWAP) ? (rng.chance(50) ? 5 : rng.range(0, 1))
-                                              : (rng.chance(50) ? 4 : rng.range(0, 1));
+        1: begin
+          if (rng.chance(50)) begin
+            size = (kind == KIND_COMPARE_SWAP) ? 5 : 4;
+          end else begin
+            size = rng.range(0, 1);
+          end
+        end
         2: begin
           size    = rng.range(2, (kind == KIND_COMPARE_SWAP) ? 4 : 3);
           address = address + 64'((1 << size) / 2);
@@ -551,12 +563,23 @@ module amo_proxy_tb;
     if (eligible.size() == 0) begin
       return;
     end
-    response_index = in_order ? eligible[0] : eligible[rng.range(0, eligible.size() - 1)];
+    if (in_order) begin
+      response_index = eligible[0];
+    end else begin
+      response_index = eligible[rng.range(0, eligible.size() - 1)];
+    end
     entry          = pending_reads[response_index];
     host_rsp_valid = 1'b1;
     host_rsp_tag   = 6'(entry.tag);
     host_rsp_error = entry.error;
-    host_rsp_data  = entry.error ? {rng.next256(), rng.next256()} : memory_line(entry.line);
+    // Draws stay out of conditional operators, because some simulators
+    // evaluate both arms.
+    if (entry.error) begin
+      host_rsp_data[511:256] = rng.next256();
+      host_rsp_data[255:0]   = rng.next256();
+    end else begin
+      host_rsp_data = memory_line(entry.line);
+    end
   endfunction
 
   // Events placed at a label take effect in the drive of that label.
