@@ -4,7 +4,9 @@
 
 include = "signoff/amo_proxy.limits.toml"
 design  = "design.json"
-patience = 3
+# The port audit behind sdc, constrained, exceptions and clocks searches from
+# every port bit alone, and took 161 of its 180 minutes at 3 in run R07.
+patience = 5
 
 [vars]
 build = "build"
