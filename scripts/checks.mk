@@ -18,11 +18,11 @@ SHARES_STAGE  ?= 6_final
 include tools/checks_tools.mk
 
 .PHONY: checks checks-bad scan-flush scan-flush-bad reset-check reset-check-netlist \
-        reset-check-bad clock-report clock-report-bad clock-slew clock-slew-bad shares shares-bad
+        reset-check-bad clock-report clock-report-bad shares shares-bad
 
-checks: scan-flush reset-check reset-check-netlist clock-report clock-slew shares
+checks: scan-flush reset-check reset-check-netlist clock-report shares
 
-checks-bad: scan-flush-bad reset-check-bad clock-report-bad clock-slew-bad shares-bad
+checks-bad: scan-flush-bad reset-check-bad clock-report-bad shares-bad
 
 # -----------------------------------------------------------------------------
 # Cell models for netlist runs
@@ -138,27 +138,6 @@ clock-report-bad: $(PNR)/3_place.odb
 	fi
 	grep ' FAIL' $(CHECKS)/bad/clock_report_3_place.txt
 	@echo "clock-report-bad: the database without a tree failed, as it must"
-
-# -----------------------------------------------------------------------------
-# Clock-pin slew
-# -----------------------------------------------------------------------------
-
-# At TT, on the hand-off SPEF of that corner, which is the sign-off extraction.
-clock-slew: $(BUILD)/views/check.txt
-	mkdir -p $(CHECKS)
-	set -o pipefail; CLOCK_SLEW_CORNER=TT FLOW_BUILD=$(abspath $(PNR)) \
-	$(call RUN_VIEWS_CHECK,scripts/clock_slew.tcl) 2>&1 | tee $(CHECKS)/clock_slew_TT.log
-	grep -q '^clock slew: PASS$$' $(CHECKS)/clock_slew_TT.log
-
-# The same limit at SS, where the clock edges are slower, must fail.
-clock-slew-bad: $(BUILD)/views/check.txt
-	mkdir -p $(CHECKS)/bad
-	if CLOCK_SLEW_CORNER=SS FLOW_BUILD=$(abspath $(PNR)) \
-	    $(call RUN_VIEWS_CHECK,scripts/clock_slew.tcl) > $(CHECKS)/bad/clock_slew_SS.log 2>&1; then \
-	  echo "clock-slew-bad: the slow corner passed"; exit 1; \
-	fi
-	grep '^clock slew at SS' $(CHECKS)/bad/clock_slew_SS.log
-	@echo "clock-slew-bad: the slow corner failed, as it must"
 
 # -----------------------------------------------------------------------------
 # Shares

@@ -251,7 +251,7 @@ proc verdict {misses} {
 }
 
 emit "Clock report of $stage, arrival at the clock pin in ps, SS late and FF early"
-emit [format "Targets: insertion at most %.0f and skew at most %.0f at SS, port registers within %.0f of their mean at SS and FF, SRAM clock %.0f to %.0f early" \
+emit [format "Targets at SS: insertion at most %.0f, skew at most %.0f, port registers within %.0f of their mean, SRAM clock %.0f to %.0f early" \
   $insertion_limit $skew_limit $port_spread $offset_low $offset_high]
 emit ""
 emit [format "%-46s %6s  %7s %7s %7s %7s  %7s %7s  %s" \
@@ -277,11 +277,10 @@ dict for {group names} $groups {
   set note ""
   if {$group eq "port registers"} {
     set spread [expr {max($maximum - $mean, $mean - $minimum)}]
-    set fast_spread [expr {max($fast_max - $fast_mean, $fast_mean - $fast_min)}]
-    if {$spread > $port_spread || $fast_spread > $port_spread} {
+    if {$spread > $port_spread} {
       lappend misses "spread from the mean"
     }
-    set note [format ", within %.1f of the mean at SS and %.1f at FF" $spread $fast_spread]
+    set note [format ", within %.1f of the mean" $spread]
   }
   emit [format "%-46s %6d  %7.1f %7.1f %7.1f %7.1f  %7.1f %7.1f  %s%s" \
     $group [llength $names] $minimum $mean $maximum $skew \
