@@ -13,63 +13,71 @@ and about 57,000 standard cells.
 
 ## Targets and results
 
-The figures come from run R06 (commit 37f775d) unless the column names R05
-(commit 6cada01); the runs are listed in [runs/README.rst](runs/README.rst).
-They are the layout's own extracted timing, the project's own check scripts
-and the sign-off command's checks. Figures that rest on the typical-only SRAM
-views are estimates.
+The figures come from run R07: the layout rebuilt by make from commit eaca4ee
+and the whole sign-off run on it, with the project's own check scripts on the
+same database (run record [runs/r07_whole_signoff.rst](runs/r07_whole_signoff.rst)).
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Judged by |
 | --- | --- | --- | --- |
-| Setup, every mode and corner | met | SS functional WNS +36.7 ps, TNS 0 | layout report; sign-off slack, 42 of 42 items in R05 and R06 |
-| Hold, every mode and corner | met | FF WNS +9.8 ps | layout report; sign-off slack |
-| Clock insertion, flops and SRAM pins | at most 350 ps | 291.8 to 324.0 ps at SS | clock report |
-| Skew across flops | at most 80 ps | 32.2 ps at SS | clock report |
-| Port registers | within 30 ps of their mean | 15.9 ps | clock report |
-| SRAM clock offset (plan) | 35 to 65 ps early | 45.6 to 53.7 ps early | clock report |
-| Hold buffers | under 10% of cell area | 6.58% | shares |
-| SLVT cells | at most 25% | 2.53% | shares |
-| Static IR drop per rail | at most 3% | R05: 1.19% VDD, 1.07% VSS (estimate) | sign-off ir |
-| Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | bench |
+| Setup, func and shift at SS, TT and FF | met | worst func SS +35.8 ps, TNS 0 in every mode and corner | sign-off slack, 42 of 42 |
+| Hold, func and shift at SS, TT and FF | met | worst FF +9.7 ps | sign-off slack |
+| Clock insertion, flops and SRAM pins | at most 350 ps | 286.9 to 320.8 ps at SS | clock report |
+| Skew across flops | at most 80 ps | 33.9 ps at SS | clock report; sign-off 32.2 ps |
+| Port registers | within 30 ps of their mean | 18.4 ps at SS; sign-off 10.8 ps (1,841 registers) | clock report; sign-off clocks |
+| Clock-pin slew at TT | at most 60 ps | 43.1 ps | sign-off clocks |
+| SRAM clock offset (plan) | 35 to 65 ps early | 42.7 to 55.4 ps early | clock report |
+| Hold buffers | under 10% of cell area | 5.99% | shares |
+| SLVT cells | at most 25% | 2.27% | shares |
+| Static IR drop per rail | at most 3% | VDD 1.20%, VSS 1.16% (estimate, 3 mW per SRAM) | sign-off ir |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 0.259 of 0.32 ns | sign-off electrical |
+| DRC, LVS | clean | 0 markers judged; 0 opens, 0 shorts | sign-off drc, lvs |
+| Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | sign-off bench, goals |
 | Read data to write request | at most 7 cycles | 5 (4 by the bench's count) | bench, every atomic |
-| DRC, LVS | clean | R05: pass, pass | sign-off drc, lvs |
-| Slew, capacitance | Liberty and SDC limits | R05: 59 scan-enable pins over; R06: 13 of 13 items pass | sign-off electrical |
-| Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 1.600:1, 54.0% | floorplan check |
-| Cells (planned 50,000) | at most 100,000 | 57,468 at synthesis, LOCKS = 32 | sign-off size |
+| Coverage and mutants | 90%; 85% and 70% of mutants | 100% lines and branches; 30 of 30, 19 of 20 | sign-off coverage, mutants |
+| Scan chains | every chain shifts | 16 chains, 888 cycles | scan flush |
+| Reset | no control output unknown | pass on RTL and netlist | reset check |
+| Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 55,854.7 um2; 58.80% after routing | sign-off placement, floorplan check |
+| Cells (planned 50,000) | ceiling of 100,000 in the limits | 57,468 at synthesis, LOCKS = 32 | sign-off size |
+| Power at TT on the workload | reported | 123.7 mW, 94.4 mW of it SRAMs (estimate) | sign-off power |
 
 ## Status
 
-The design is **not signed off**: no complete sign-off run has been made on
-the final layout (R06, commit 37f775d).
+The design is **signed off** by run R07: the whole `signoff run` on the
+layout of commit eaca4ee ended in SIGNOFF PASS (28 checks passed, 6 not
+applicable), and the project's own scripts (scan flush, reset check, clock
+report, shares) passed on the same database. `signoff/pending` is empty. The
+RTL, constraints and layout stages are unchanged since that commit, and the
+scripted ECO stage (`make eco`) was not needed. The testbench gained two runs
+after it, and sign-off's design, bench, coverage, mutants and gatesim checks
+passed again on the new testbench.
 
 Closed:
 
-- The full-size RTL passes the testbench (10 runs, including the eight
-  Murphi counterexamples as directed cases), with 2.00 cycles per atomic at
-  a 56-cycle host latency, 100% line and branch coverage and both mutant bars
-  (28 of 30, 18 of 20).
-- The layout is routed and merged to GDS on the frozen outline, with no router
-  DRC marker, and meets every clock, hold-buffer, SLVT and utilization target
-  of the project's own scripts.
-- `make views` writes the hand-off views of the final layout and reads each
-  of them back (section 6 of [doc/integration.rst](doc/integration.rst)).
-- The whole sign-off run of R05 passed lock, size, design, structure,
-  coverage, crossings, placement, equiv, rtl, grid, lvs, bench, gatesim,
-  power, slack (42 of 42), corners, macros, routing and ir.
+- Full-size RTL, testbench with 12 runs, Murphi models of the lock protocol,
+  synthesis, scan, clock tree, routing and GDS on the frozen outline.
+- Every target of the table above, in both modes at SS, TT and FF.
+- Hand-off views by `make views`: GDS, abstract LEF, netlists, Liberty and
+  SPEF at SS, TT and FF (one corner a session), pin list, SDC and clock
+  report, each read back in a fresh session ([doc/integration.rst](doc/integration.rst)).
+- CI (`make ci`) passed in a fresh clone with an empty environment in about
+  15 minutes at 4 threads.
 
-Open:
+Open and known weaknesses:
 
-- R05 failed the electrical check on 59 scan-enable pins (0.392 ns against
-  0.32 ns). R06 repairs them (run record R06): its sign-off checks passed
-  electrical (13 of 13), parasitics and slack (42 of 42), while its clocks
-  check had not ended when these figures were taken.
-- The checks of R05 that read the constraints in full (sdc, constrained,
-  exceptions, clocks) and drc and mutants had not ended when these figures
-  were taken. The R04 run, on an earlier layout of the same RTL and
-  constraints, passed drc and mutants.
-- The scan flush and the four-state reset check were last run on R05's
-  netlist.
+- Mutant survivor 105 (an append held one cycle) changes only a delay that the
+  interface leaves unbounded, so no bench check can catch it
+  ([tb/README.rst](tb/README.rst)).
+- The fake RAMs have typical-only timing views and no layout. Paths through
+  them, their power and IR drop are estimates, and drc and lvs take them as
+  their LEF pins. The drc deck runs on the windows that the command draws
+  (114 of 570 in R07).
+- The clock trunk takes 180.5 to 198.1 ps to the taps, against 130 ps in the
+  plan. The tree below is faster than planned, so insertion stays within its
+  cap.
 - The locked limits do not yet hold the frozen outline (298.944 x 186.840 um).
+- The port audit of the sign-off command took 161 minutes of R07's 3-hour
+  run. The configuration's patience is now 5 to leave it room.
 
 ## Building and testing
 
@@ -77,8 +85,9 @@ The test command is `make ci`, which runs `.ci/run`: the lock, design, bench
 and mutant checks of the sign-off command, synthesis, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off on
 the placed DEF, and the floorplan and scan check with its failing bad case.
-`make signoff` rebuilds the layout from the RTL to GDS and runs the whole
-sign-off. `make model` runs the Murphi models of the lock protocol (outside CI).
+`make signoff` rebuilds the layout from the RTL to GDS, runs the project's
+own checks and then the whole sign-off. `make views` writes the hand-off
+views. `make model` runs the Murphi models of the lock protocol (outside CI).
 
 | Target | Result |
 | --- | --- |
