@@ -60,8 +60,8 @@ Closed:
 - Hand-off views by `make views`: GDS, abstract LEF, netlists, Liberty and
   SPEF at SS, TT and FF (one corner a session), pin list, SDC and clock
   report, each read back in a fresh session ([doc/integration.rst](doc/integration.rst)).
-- CI (`make ci`) passed in a fresh clone with an empty environment in about
-  15 minutes at 4 threads.
+- CI (`make ci`) passed on commit c5526c7 in a fresh clone with an empty
+  environment, in 13 minutes at 4 threads.
 
 Open and known weaknesses:
 
