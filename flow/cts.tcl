@@ -184,6 +184,10 @@ puts [format "cts: taps at x %.1f, %.1f and %.1f um, y %.1f um; sinks %d, %d and
 # insertion budget.
 set trunk_master BUFx16f_ASAP7_75t_SL
 set root   [add_clock_buffer clk_root $trunk_master [expr {$core_left + 1.0}] $pin_y $clock_net]
+
+# The legalizer keeps cells outside the pocket's fence unless they belong to
+# its group, and would move the root some 44 um east, away from the pin.
+[$block findGroup reset_sync] addInst $root
 set turn   [add_clock_buffer clk_turn $trunk_master [expr {$core_left + 1.0}] $band_middle [output_net $root]]
 set spread_x [expr {([dict get $tap_x west] + [dict get $tap_x east]) / 2.0}]
 set spread [add_clock_buffer clk_spread $trunk_master $spread_x $band_middle [output_net $turn]]

@@ -141,8 +141,8 @@ if {$context_end + 2 * $halo > $link_x} {
 # Reset synchronizer in the southwest pocket
 # -----------------------------------------------------------------------------
 
-# The pocket also keeps room for the clock root buffer. The fence is
-# inclusive, so other cells may use what the synchronizer leaves.
+# The pocket also keeps room for the clock root buffer, which joins the
+# group when the trunk is built. The legalizer places no other cell in it.
 set pocket_region [odb::dbRegion_create $block reset_pocket]
 $pocket_region setRegionType INCLUSIVE
 odb::dbBox_create $pocket_region [dbu $margin] [dbu $margin] \
