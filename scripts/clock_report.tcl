@@ -328,6 +328,24 @@ foreach name [lsort [dict keys $macros]] {
     $pin_fast [expr {[lindex $fast 1] - $pin_fast}] [verdict $misses]]
 }
 
+# Trunk taps against the plan's 130 ps from the pin to a tap. This budget is
+# the plan's split of the insertion limit, so it is reported and not judged.
+set trunk_budget 130.0
+set taps [lsort [lmap inst [$block getInsts] {
+  if {![string match clk_tap_* [$inst getName]]} continue
+  $inst getName
+}]]
+if {[llength $taps] > 0} {
+  emit ""
+  emit [format "%-46s %7s %7s  %7s  %s" "trunk tap" "SS in" "SS out" "plan" "to the input"]
+  foreach tap $taps {
+    set tap_in  [get_property [get_pins $tap/A] arrival_max_rise]
+    set tap_out [get_property [get_pins $tap/Y] arrival_max_rise]
+    emit [format "%-46s %7.1f %7.1f  %7.1f  %s" $tap $tap_in $tap_out $trunk_budget \
+      [expr {$tap_in <= $trunk_budget ? "within" : "over"}]]
+  }
+}
+
 emit ""
 if {[llength $unclocked] > 0} {
   emit "[llength $unclocked] registers have no clock arrival, such as [lindex $unclocked 0]  [verdict unclocked]"
