@@ -129,27 +129,28 @@ each with the 1,742 signal ports of the pin list. The clock-to-output of the
 models must also grow from FF to TT to SS.
 
 The table gives the worst port arcs of the three models, from ``make views`` on
-commit ccbcbfa with the final layout built from commit eaca4ee. Each figure is
-the first entry of its tables (ideal edges, least load).
+a fresh clone of commit 1def96e (run R09). Each figure is the first entry of
+its tables (ideal edges, least load).
 
 ==============================  ========  ========  ========
 Arc (ps)                        FF        TT        SS
 ==============================  ========  ========  ========
-Setup, ``req_*``                -75.7     -66.7     -38.1
-Hold, ``req_*``                 164.1     183.5     220.2
-Clock to ``cpl_*``, late        290.9     355.4     473.0
-Clock to ``cpl_*``, early       231.0     278.1     362.2
+Setup, ``req_*``                -73.8     -68.5     -46.3
+Hold, ``req_*``                 152.9     172.5     208.9
+Clock to ``cpl_*``, late        267.1     326.8     441.9
+Clock to ``cpl_*``, early       218.6     265.3     348.6
 ==============================  ========  ========  ========
 
 The next table gives the worst slack in the same sessions. Note that inputs
 there switch with ideal edges, since the SDC's drivers are left out. The hold
-slack of ``req_data[244]`` at FF is 1.6 ps there, and 13.5 ps in a session of
-the same kind with the SDC's drivers (``SDC_DRIVERS=1``).
+slack of ``req_data[244]`` at FF is 1.0 ps there, and the worst hold slack at
+FF is 9.8 ps in a session of the same kind with the SDC's drivers
+(``SDC_DRIVERS=1``).
 
 ======  ==================  =================
 Corner  Setup slack (ps)    Hold slack (ps)
 ======  ==================  =================
-SS      +34.7               +18.8
-TT      +207.4              +7.8
-FF      +293.7              +1.6
+SS      +51.2               +17.2
+TT      +223.6              +7.2
+FF      +305.0              +1.0
 ======  ==================  =================

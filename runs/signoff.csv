@@ -2,16 +2,16 @@ name,figure,value
 amo_proxy,bench_cycles_per_atomic,2
 amo_proxy,bench_steady_end_ns,5635.5
 amo_proxy,bench_steady_start_ns,1235.5
-amo_proxy,cell_area_um2,10630.9
+amo_proxy,cell_area_um2,10585.6
 amo_proxy,core_area_um2,53774.8
 amo_proxy,die_area_um2,55854.7
 amo_proxy,excepted_endpoints,72
 amo_proxy,exceptions,10
-amo_proxy,hold_slack_ns,0.009676
+amo_proxy,hold_slack_ns,0.009752
 amo_proxy,max_delays_ns,0.5
 amo_proxy,period_ns,1
-amo_proxy,power_mw,123.682
-amo_proxy,setup_slack_ns,0.035841
+amo_proxy,power_mw,123.539
+amo_proxy,setup_slack_ns,0.051363
 amo_proxy,synth_cells,57468
 amo_proxy,timed_endpoints,61850
-amo_proxy,wire_length_um,909294
+amo_proxy,wire_length_um,907473

@@ -13,55 +13,61 @@ and about 57,000 standard cells.
 
 ## Targets and results
 
-The figures come from run R07: the layout rebuilt by make from commit eaca4ee
-and the whole sign-off run on it, with the project's own check scripts on the
-same database (run record [runs/r07_whole_signoff.rst](runs/r07_whole_signoff.rst)).
+The figures come from run R09: the layout rebuilt by make from a fresh clone
+of commit 1def96e and the whole sign-off run on it, with the project's own
+check scripts on the same database (run record
+[runs/r09_clock_root.rst](runs/r09_clock_root.rst)). The trunk rows come from
+the clock report of commit 34b76a2 on that database.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Judged by |
 | --- | --- | --- | --- |
-| Setup, func and shift at SS, TT and FF | met | worst func SS +35.8 ps, TNS 0 in every mode and corner | sign-off slack, 42 of 42 |
-| Hold, func and shift at SS, TT and FF | met | worst FF +9.7 ps | sign-off slack |
-| Clock insertion, flops and SRAM pins | at most 350 ps | 286.9 to 320.8 ps at SS | clock report |
-| Skew across flops | at most 80 ps | 33.9 ps at SS | clock report; sign-off 32.2 ps |
-| Port registers | within 30 ps of their mean | 18.4 ps at SS; sign-off 10.8 ps (1,841 registers) | clock report; sign-off clocks |
-| Clock-pin slew at TT | at most 60 ps | 43.1 ps | sign-off clocks |
-| SRAM clock offset (plan) | 35 to 65 ps early | 42.7 to 55.4 ps early | clock report |
-| Hold buffers | under 10% of cell area | 5.99% | shares |
-| SLVT cells | at most 25% | 2.27% | shares |
-| Static IR drop per rail | at most 3% | VDD 1.20%, VSS 1.16% (estimate, 3 mW per SRAM) | sign-off ir |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 0.259 of 0.32 ns | sign-off electrical |
+| Setup, func and shift at SS, TT and FF | met | worst func SS +51.4 ps, TNS 0 in every mode and corner | sign-off slack, 42 of 42 |
+| Hold, func and shift at SS, TT and FF | met | worst FF +9.8 ps | sign-off slack |
+| Clock insertion, flops and SRAM pins | at most 350 ps | 263.8 to 297.2 ps at SS | clock report |
+| Trunk, pin to tap input (plan) | 130 ps | 122.9 to 128.4 ps at SS | clock report |
+| Skew across flops | at most 80 ps | 33.4 ps at SS | clock report; sign-off 30.9 ps |
+| Port registers | within 30 ps of their mean | 17.4 ps at SS; sign-off 11.6 ps (1,841 registers) | clock report; sign-off clocks |
+| Clock-pin slew at TT | at most 60 ps | 42.6 ps | sign-off clocks |
+| SRAM clock offset (plan) | 35 to 65 ps early | 48.7 to 56.7 ps early | clock report |
+| Hold buffers | under 10% of cell area | 6.02% | shares |
+| SLVT cells | at most 25% | 2.62% | shares |
+| Static IR drop per rail | at most 3% | VDD 1.19%, VSS 1.07% (estimate, 3 mW per SRAM) | sign-off ir |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 0.266 of 0.32 ns | sign-off electrical |
 | DRC, LVS | clean | 0 markers judged; 0 opens, 0 shorts | sign-off drc, lvs |
 | Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | sign-off bench, goals |
 | Read data to write request | at most 7 cycles | 5 (4 by the bench's count) | bench, every atomic |
 | Coverage and mutants | 90%; 85% and 70% of mutants | 100% lines and branches; 30 of 30, 19 of 20 | sign-off coverage, mutants |
 | Scan chains | every chain shifts | 16 chains, 888 cycles | scan flush |
 | Reset | no control output unknown | pass on RTL and netlist | reset check |
-| Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 55,854.7 um2; 58.80% after routing | sign-off placement, floorplan check |
+| Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 55,854.7 um2; 58.72% after routing | sign-off placement, floorplan check |
 | Cells (planned 50,000) | ceiling of 100,000 in the limits | 57,468 at synthesis, LOCKS = 32 | sign-off size |
-| Power at TT on the workload | reported | 123.7 mW, 94.4 mW of it SRAMs (estimate) | sign-off power |
+| Power at TT on the workload | reported | 123.5 mW, 94.4 mW of it SRAMs (estimate) | sign-off power |
 
 ## Status
 
-The design is **signed off** by run R07: the whole `signoff run` on the
-layout of commit eaca4ee ended in SIGNOFF PASS (28 checks passed, 6 not
-applicable), and the project's own scripts (scan flush, reset check, clock
-report, shares) passed on the same database. `signoff/pending` is empty. The
-RTL, constraints and layout stages are unchanged since that commit, and the
-scripted ECO stage (`make eco`) was not needed. The testbench gained two runs
-after it, and sign-off's design, bench, coverage, mutants and gatesim checks
-passed again on the new testbench.
+The design is **signed off** by run R09: the whole `signoff run` on the
+layout rebuilt from a fresh clone of commit 1def96e ended in SIGNOFF PASS
+(28 checks passed, 6 not applicable), and the project's own scripts (scan
+flush, reset check, clock report, shares) passed on the same database.
+`signoff/pending` is empty. Run R08 was `make signoff` from a fresh clone of
+the commit before it (894a138) and also ended in SIGNOFF PASS, with every
+figure equal to R07's. Later commits change only the clock report's trunk
+lines and documents, and the scripted ECO stage (`make eco`) was not needed.
 
 Closed:
 
 - Full-size RTL, testbench with 12 runs, Murphi models of the lock protocol,
   synthesis, scan, clock tree, routing and GDS on the frozen outline.
 - Every target of the table above, in both modes at SS, TT and FF.
+- The clock trunk within the plan's 130 ps to the tap inputs, since the
+  clock root now stands beside the clock pin (R09).
 - Hand-off views by `make views`: GDS, abstract LEF, netlists, Liberty and
   SPEF at SS, TT and FF (one corner a session), pin list, SDC and clock
   report, each read back in a fresh session ([doc/integration.rst](doc/integration.rst)).
-- CI (`make ci`) passed on commit c5526c7 in a fresh clone with an empty
-  environment, in 13 minutes at 4 threads.
+  Built from the R09 clone, check passed.
+- CI (`make ci`) passed on commit 1def96e in a fresh clone with an empty
+  environment, in 15 minutes at 4 threads on a loaded machine.
 
 Open and known weaknesses:
 
@@ -71,13 +77,14 @@ Open and known weaknesses:
 - The fake RAMs have typical-only timing views and no layout. Paths through
   them, their power and IR drop are estimates, and drc and lvs take them as
   their LEF pins. The drc deck runs on the windows that the command draws
-  (114 of 570 in R07).
-- The clock trunk takes 180.5 to 198.1 ps to the taps, against 130 ps in the
-  plan. The tree below is faster than planned, so insertion stays within its
-  cap.
+  (114 of 570 in R09).
+- The trunk is routed at the least width with double spacing, not at double
+  width. The kit allows no width between 0.032 and 0.16 um on M6 and M7, and
+  0.16 um wires left a RECTONLY marker where they narrow into a pin.
 - The locked limits do not yet hold the frozen outline (298.944 x 186.840 um).
-- The port audit of the sign-off command took 161 minutes of R07's 3-hour
-  run. The configuration's patience is now 5 to leave it room.
+- The port audit of the sign-off command takes most of a whole run (178 of
+  181 minutes in R08, about 120 in R09). The configuration's patience is 5 to
+  leave it room.
 
 ## Building and testing
 
