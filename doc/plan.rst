@@ -181,18 +181,22 @@ L = 56 measures 2.00 cycles per atomic.
 --------
 
 The clock enters at the southwest corner, and most loads lie toward the east
-edge. A designed trunk of double-width, double-spacing wires rises on M7 from
-the clock pin to the middle of the band and runs east on M6 to three taps,
-west (x ≈ 50 um), center (x ≈ 135 um) and east (x ≈ 230 um). The tree builder
+edge. A designed trunk of double-spacing wires rises on M7 from the clock
+pin to the middle of the band and runs east on M6 to three taps, one in each
+third of the core at the mean x of its registers (x ≈ 41, 172 and 244 um in
+run R09). The trunk keeps the least width, because the kit allows no width
+between 0.032 and 0.16 um on M6 and M7. Its root buffer stands beside the pin
+in the reset synchronizer's pocket and belongs to the pocket's group, since
+the legalizer keeps all other cells out of the fence. The tree builder
 works below the taps. Clock buffers, trunk repeaters and clock gates are LVT,
 or SLVT where the insertion needs it, because RVT cells miss the cap on the
 path to the northeast corner. Clock-pin slew stays within 60 ps at TT.
 
-The insertion budget at SS is 130 ps from the pin to a tap (root buffer, two
-repeaters and trunk) plus 170 ps below a tap (branch, clock gate and two
-levels), with 50 ps kept in hand for the 5% late derate (about 15 ps) and
-spread, so 130 + 170 + 50 = 350 ps reaches the cap on insertion to each flop
-and SRAM clock pin. Skew across flops stays within 80 ps. The port registers
+The insertion budget at SS is 130 ps from the pin to a tap's input (root
+buffer, two repeaters and trunk) plus 170 ps below a tap (branch, clock gate
+and two levels), with 50 ps kept in hand for the 5% late derate (about
+15 ps) and spread, so 130 + 170 + 50 = 350 ps reaches the cap on insertion to
+each flop and SRAM clock pin. Skew across flops stays within 80 ps. The port registers
 (link, host and scan) form one group within 30 ps of a common arrival, because
 port budgets count from that arrival. The link registers sit near the clock
 entry, so their branch is padded to meet the host registers on the east edge.
