@@ -66,8 +66,8 @@ Closed:
   SPEF at SS, TT and FF (one corner a session), pin list, SDC and clock
   report, each read back in a fresh session ([doc/integration.rst](doc/integration.rst)).
   Built from the R09 clone, check passed.
-- CI (`make ci`) passed on commit 1def96e in a fresh clone with an empty
-  environment, in 15 minutes at 4 threads on a loaded machine.
+- CI (`make ci`) passed on commits 1def96e and 15e9432 in fresh clones with
+  an empty environment, in 14 to 15 minutes at 4 threads.
 
 Open and known weaknesses:
 
