@@ -50,10 +50,12 @@ The design is **signed off** by run R09: the whole `signoff run` on the
 layout rebuilt from a fresh clone of commit 1def96e ended in SIGNOFF PASS
 (28 checks passed, 6 not applicable), and the project's own scripts (scan
 flush, reset check, clock report, shares) passed on the same database.
-`signoff/pending` is empty. Run R08 was `make signoff` from a fresh clone of
-the commit before it (894a138) and also ended in SIGNOFF PASS, with every
-figure equal to R07's. Later commits change only the clock report's trunk
-lines and documents, and the scripted ECO stage (`make eco`) was not needed.
+`signoff/pending` is empty. Run R10 then ran `make signoff` from a fresh
+clone of commit 8ca44d6: it rebuilt the same layout byte for byte, the own
+scripts passed, and the whole sign-off ended in SIGNOFF PASS with the record
+check equal to R09's figures ([runs/r10_make_signoff.rst](runs/r10_make_signoff.rst)).
+Later commits change only documents. The scripted ECO stage (`make eco`) was
+not needed.
 
 Closed:
 
@@ -83,8 +85,8 @@ Open and known weaknesses:
   0.16 um wires left a RECTONLY marker where they narrow into a pin.
 - The locked limits do not yet hold the frozen outline (298.944 x 186.840 um).
 - The port audit of the sign-off command takes most of a whole run (178 of
-  181 minutes in R08, about 120 in R09). The configuration's patience is 5 to
-  leave it room.
+  181 minutes in R08 on a loaded machine, 80 of 84 in R10 on an idle one).
+  The configuration's patience is 5 to leave it room.
 
 ## Building and testing
 
