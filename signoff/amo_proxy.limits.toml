@@ -92,3 +92,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_atomic"    # workload to distinct lines, 56-cycle host read latency
 max    = 2.0
+
+[[goal]]
+figure = "die_area_um2"               # outline frozen at 298.944 x 186.840 um: 1.6:1 from 54% utilization
+min    = 55854.0
+max    = 55855.5
