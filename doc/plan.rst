@@ -120,7 +120,7 @@ RDL0, RDL1    fakeram7_64x256  held read lines by slot       1 write, 1 read if 
 WRL0, WRL1    fakeram7_64x256  write lines by slot           1 write and 1 read if the write waits
 CTX0          fakeram_256x64   issue context                 1 write, 1 read
 CTX1          fakeram_256x64   completion context            1 write, 1 read
-LNK           fakeram7_256x32  free list, waiter chains      hot lines only
+LNK           fakeram7_256x32  free list, waiter chains      spills and refills, hot lines
 CNT           fakeram7_256x32  per-requester counters        1 read, 1 write
 ============  ===============  ============================  ===========================
 
@@ -128,13 +128,14 @@ RQF0 holds headers and RQF1 payloads, so a header push overlaps a payload pop
 and the reverse. CPF0 and CPF1 hold even and odd entries. The operand bank is
 chosen by tracker ID bits 7:6. RDL0 and RDL1, like WRL0 and WRL1, hold bits
 255:0 and 511:256 of a line. One next pointer per tracker entry serves both
-the free list and the waiter chains. A cache of 16 free tracker IDs in flops
-keeps LNK idle in distinct-line traffic, and the free list puts consecutive
-entries in different operand banks. On a hot line LNK is busy each cycle. Its
-port has a fixed priority (wake read, then append write, then free-list refill
-and spill), and the loser waits in a one-entry register. A held LNK write is
-compared by address with each LNK read and forwarded, so a wake does not read
-a pointer that an append has yet to write.
+the free list and the waiter chains. Each operand bank keeps four free
+tracker IDs in flops, spills to its free list in LNK and refills from it, and
+the free list puts consecutive entries in different operand banks. On a hot
+line LNK is busy each cycle. Its port has a fixed priority (wake read, then
+append write, then free-list refill and spill), and the loser waits in a
+one-entry register. A held LNK write is compared by address with each LNK
+read and forwarded, so a wake does not read a pointer that an append has yet
+to write.
 
 CNT does one read-modify-write per atomic completion, which fills its port at
 full rate. Configuration completions make no counter update, so a
@@ -392,13 +393,52 @@ band open.
 
 Signals route on M1 to M7, and M8 and M9 carry the chip's power grid. The
 block's grid has rails on M1 and M2 and straps on M5 to M9, with its power
-pins on M9. The M5 straps cross the macros and join their M4 supply pins. For
-IR analysis each SRAM is counted at 3 mW at full rate and 0.6 mW idle, so the
-16 macros draw at most 48 mW, about 69 mA at 0.7 V. The standard cells are
-counted at the activity of the ``+test=workload`` run. Static IR drop stays
-within 3% per rail, 21 mV on VDD and on VSS at 0.7 V, measured from the M9
-pins. The SRAM power is assumed rather than modeled, so all IR results are
-estimates.
+pins on M9. The M5 straps cross the macros and join their M4 supply pins. The
+standard cells are counted at the activity of the ``+test=workload`` run.
+Static IR drop stays within 3% per rail, 21 mV on VDD and on VSS at 0.7 V,
+measured from the M9 pins.
+
+The SRAM power is assumed rather than modeled, so all power and IR results are
+estimates. An SRAM draws 3 mW at full rate, an access in every cycle, and
+0.6 mW idle. In between, its basis figure is 0.6 mW plus 2.4 mW times its
+accesses per cycle over the steady window of the ``+test=workload`` run,
+which ``make sram-rates`` counts at each macro's enable. At full rate the 16
+macros would draw 48 mW, about 69 mA at 0.7 V.
+
+The SRAM views carry power of their own, mostly clock-pin energy on every
+edge, so an idle macro already draws about 2.85 mW in them. The power check
+adds one figure per SRAM cell to each instance's view power. ``make
+sram-power`` sets that figure to the least that lifts every instance of the
+cell to its basis figure, and ``make sram-power-check`` confirms it after a
+sign-off run. The table gives the basis on the workload, with the view power
+of run R10.
+
+============  ===============  ==========  ==========  ==========  ==========
+Macro         Cell             Accesses    Basis       Views       Counted
+                               per cycle   (mW)        (mW)        (mW)
+============  ===============  ==========  ==========  ==========  ==========
+RQF0, RQF1    fakeram7_64x256  1.00        3.00        2.88-2.91   3.00-3.04
+CPF0, CPF1    fakeram7_64x256  0.50        1.80        2.85-2.86   2.98-2.99
+OPQ0 to OPQ3  fakeram7_64x256  0.25        1.20        2.94-2.99   3.07-3.12
+RDL0, RDL1    fakeram7_64x256  0.50        1.80        2.93-2.95   3.06-3.07
+WRL0, WRL1    fakeram7_64x256  0.50        1.80        2.92-2.93   3.04-3.06
+CTX0, CTX1    fakeram_256x64   1.00        3.00        2.83        3.00
+LNK           fakeram7_256x32  0.50        1.80        2.85        3.02
+CNT           fakeram7_256x32  1.00        3.00        2.83        3.00
+Total                                      32.4                    48.6
+============  ===============  ==========  ==========  ==========  ==========
+
+Each cell has an instance at full rate, so the figures are 0.125 mW for
+fakeram7_64x256, 0.169 mW for fakeram_256x64 and 0.168 mW for
+fakeram7_256x32. No macro counts less than its basis. The 48.6 mW counted
+lies above the 32.4 mW basis, because the views charge the clock on every
+edge.
+
+LNK is not idle in distinct-line traffic, as the Architecture Plan, section
+4, expects of a 16-entry cache. Each operand bank keeps four free IDs in flops
+and spills one to LNK when a fourth returns, so the workload spills and
+refills once each per two atomics. This costs power
+alone, since the wake read keeps the port's first priority.
 
 9. Verification and sign-off
 ============================

@@ -160,3 +160,49 @@ shares-bad: $(PNR)/3_place.odb
 	fi
 	grep '^SLVT cells .* FAIL' $(CHECKS)/bad/shares.log
 	@echo "shares-bad: the all-SLVT copy failed, as it must"
+
+# -----------------------------------------------------------------------------
+# SRAM power basis
+# -----------------------------------------------------------------------------
+
+# The workload runs once to find its steady window and again to count each
+# SRAM's accesses over it. The figures that the sign-off configuration adds
+# for each SRAM cell come from these rates and the SRAM views' own power in a
+# sign-off power run.
+RATES        := $(CHECKS)/power
+POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+$(RATES)/rates.csv: $(RTL_FILES) $(MODEL_FILES) tb/amo_ref.sv tb/amo_proxy_tb.sv \
+                    tests/power/sram_rate.sv scripts/sram_power.py
+	mkdir -p $(RATES)
+	printf '%s\n' $(MODEL_FILES) tb/amo_ref.sv tb/amo_proxy_tb.sv tests/power/sram_rate.sv > $(RATES)/bench.f
+	echo +test=workload > $(RATES)/workload.args
+	$(call SIMULATE_CHECK,rtl/rtl.f $(RATES)/bench.f $(RATES)/workload.args,amo_proxy_tb) \
+	  > $(RATES)/workload.log 2>&1
+	$(PYTHON) scripts/sram_power.py window $(RATES)/workload.log > $(RATES)/window.args
+	$(call SIMULATE_CHECK,rtl/rtl.f $(RATES)/bench.f $(RATES)/window.args,amo_proxy_tb) \
+	  > $(RATES)/window.log 2>&1
+	$(PYTHON) scripts/sram_power.py rates $(RATES)/window.log $@
+
+sram-rates: $(RATES)/rates.csv
+	cat $<
+
+# prints the basis of each SRAM and the figures for [power.macro_mw]
+sram-power: $(RATES)/rates.csv
+	$(PYTHON) scripts/sram_power.py derive $< $(POWER_REPORT)
+
+# after a sign-off run: every SRAM counts at least its basis figure
+sram-power-check: $(RATES)/rates.csv
+	set -o pipefail; \
+	$(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) signoff/$(TOP).toml | tee $(RATES)/check.log
+
+# A copy of the configuration adds nothing to the SRAMs' own power.
+sram-power-bad: $(RATES)/rates.csv
+	sed 's/^\(fakeram[0-9a-z_]* *=\).*/\1 0.0/' signoff/$(TOP).toml > $(RATES)/bad.toml
+	! cmp -s signoff/$(TOP).toml $(RATES)/bad.toml
+	if $(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(RATES)/bad.toml \
+	    > $(RATES)/bad.log 2>&1; then \
+	  echo "sram-power-bad: the configuration without the SRAM figures passed"; exit 1; \
+	fi
+	grep ' FAIL$$' $(RATES)/bad.log
+	@echo "sram-power-bad: the SRAMs below their basis were found, as they must be"

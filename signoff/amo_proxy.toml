@@ -64,14 +64,19 @@ from   = ["rst_n"]
 reason = "edge port reset, asserted asynchronously and released through reset_sync"
 
 # -----------------------------------------------------------------------------
-# Power: each SRAM counted at its full-rate figure (estimate)
+# Power: SRAMs at their basis figure (estimate)
 # -----------------------------------------------------------------------------
 
+# Each SRAM draws 0.6 mW idle plus 2.4 mW times its accesses per cycle on the
+# workload (plan section 8). The check adds one figure per cell to each
+# instance's own view power, so each figure below is the least that lifts
+# every instance of the cell to its basis. Written by `make sram-power` from
+# the measured rates and the views' power of run R10.
 [power]
 mode     = "func"
 workload = "test=workload"
 
 [power.macro_mw]
-fakeram7_64x256 = 3.0
-fakeram_256x64  = 3.0
-fakeram7_256x32 = 3.0
+fakeram7_64x256 = 0.125
+fakeram_256x64  = 0.169
+fakeram7_256x32 = 0.168
