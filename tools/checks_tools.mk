@@ -10,6 +10,7 @@ LAYOUT_TOOL ?= laypnr
 SIMULATE_CHECK = $(SIMULATOR) sim $(addprefix -f ,$(1)) --top $(2) \
 	-nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 
-# layout check: $(1) the script, which finds the stage databases in FLOW_BUILD
+# layout check or database edit: $(1) the script, which finds the stage
+# databases in FLOW_BUILD
 RUN_DATABASE_CHECK = FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(CHECK_THREADS) \
 	$(LAYOUT_TOOL) -exit $(1)
