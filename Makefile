@@ -123,21 +123,24 @@ $(PNR)/7_eco.odb: $(STAMPS)/eco.sum
 equivalence: $(PNR)/3_place.odb
 	$(PROVE_EQUAL)
 
-check-floorplan: $(PNR)/3_place.odb
+check-floorplan: $(call stage_input,$(PNR)/3_place.odb)
 	$(call RUN_LAYOUT_CHECK,scripts/check_floorplan.tcl)
 
-check-floorplan-bad: $(PNR)/3_place.odb
+check-floorplan-bad: $(call stage_input,$(PNR)/3_place.odb)
 	scripts/check_floorplan_bad_case.sh THREADS=$(THREADS)
 
 early: $(PNR)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
 
-# The own checks run first and the sign-off command after them, whatever
-# their result, so that one run gives both verdicts.
+# The own checks run first, then their bad cases, which must fail, and the
+# sign-off command last, whatever the result before it, so that one run gives
+# every verdict. The target fails when any of the three fails.
 signoff: final
-	checks=0; $(MAKE) checks || checks=$$?; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || exit $$?; \
-	exit $$checks
+	failed=0; \
+	$(MAKE) -k checks || failed=1; \
+	$(MAKE) -k checks-bad check-floorplan-bad || failed=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
+	exit $$failed
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -15,10 +15,16 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(PNR)/6_final.v) $(PNR)/3_place.v)
 CLOCK_STAGE   ?= 6_final
 SHARES_STAGE  ?= 6_final
 
+# A layout check waits for the database that it reads, so that make builds it
+# first. AS_BUILT=1 drops that wait and checks the build as it stands: a copy
+# of the build can lack stamps or intermediate databases, and make would then
+# start synthesis and the layout again.
+stage_input = $(if $(AS_BUILT),,$(1))
+
 include tools/checks_tools.mk
 
 .PHONY: checks checks-bad scan-flush scan-flush-bad reset-check reset-check-netlist \
-        reset-check-bad clock-report clock-report-bad shares shares-bad
+        reset-check-bad clock-report clock-report-bad shares shares-bad edit-database
 
 checks: scan-flush reset-check reset-check-netlist clock-report shares
 
@@ -55,7 +61,7 @@ $(CELL_MODELS)/cells.f: $(KIT_MODELS) $(wildcard models/*.sv)
 
 SCAN := $(CHECKS)/scan
 
-scan-flush: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+scan-flush: $(call stage_input,$(CHECK_NETLIST:.v=.odb)) $(CELL_MODELS)/cells.f
 	mkdir -p $(SCAN)
 	$(PYTHON) scripts/scan_flush.py $(CHECK_NETLIST) --args $(SCAN)/chains.args
 	printf '%s\n' $(CHECK_NETLIST) tests/scan/scan_flush_tb.sv > $(SCAN)/design.f
@@ -67,7 +73,7 @@ scan-flush: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
 # The chains are traced on the netlist as laid out, and the simulation then
 # runs on a copy whose first SI pin is tied low. Every chain but that one
 # must pass, and the run must fail.
-scan-flush-bad: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+scan-flush-bad: $(call stage_input,$(CHECK_NETLIST:.v=.odb)) $(CELL_MODELS)/cells.f
 	mkdir -p $(SCAN)/bad
 	$(PYTHON) scripts/scan_flush.py $(CHECK_NETLIST) --args $(SCAN)/bad/chains.args
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_NETLIST) > $(SCAN)/bad/netlist.v
@@ -94,7 +100,7 @@ reset-check:
 	$(call SIMULATE_CHECK,rtl/rtl.f $(RESET)/rtl/bench.f,reset_check_tb) 2>&1 | tee $(RESET)/rtl/reset_check.log
 	grep -q '^reset check: .* PASS$$' $(RESET)/rtl/reset_check.log
 
-reset-check-netlist: $(CHECK_NETLIST:.v=.odb) $(CELL_MODELS)/cells.f
+reset-check-netlist: $(call stage_input,$(CHECK_NETLIST:.v=.odb)) $(CELL_MODELS)/cells.f
 	mkdir -p $(RESET)/netlist
 	printf '%s\n' $(CHECK_NETLIST) tests/reset/reset_check_tb.sv > $(RESET)/netlist/design.f
 	set -o pipefail; \
@@ -122,7 +128,7 @@ reset-check-bad:
 # Clock report
 # -----------------------------------------------------------------------------
 
-clock-report: $(PNR)/$(CLOCK_STAGE).odb
+clock-report: $(call stage_input,$(PNR)/$(CLOCK_STAGE).odb)
 	mkdir -p $(CHECKS)
 	set -o pipefail; \
 	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_REPORT=$(abspath $(CHECKS))/clock_report_$(CLOCK_STAGE).txt \
@@ -130,7 +136,7 @@ clock-report: $(PNR)/$(CLOCK_STAGE).odb
 	grep -q '^clock report: PASS$$' $(CHECKS)/clock_report_$(CLOCK_STAGE).txt
 
 # The placed database has no tree yet, so no SRAM clock pin is early.
-clock-report-bad: $(PNR)/3_place.odb
+clock-report-bad: $(call stage_input,$(PNR)/3_place.odb)
 	mkdir -p $(CHECKS)/bad
 	if CLOCK_STAGE=3_place CLOCK_REPORT=$(abspath $(CHECKS))/bad/clock_report_3_place.txt \
 	    $(call RUN_DATABASE_CHECK,scripts/clock_report.tcl) > $(CHECKS)/bad/clock_report_3_place.log 2>&1; then \
@@ -143,7 +149,7 @@ clock-report-bad: $(PNR)/3_place.odb
 # Shares
 # -----------------------------------------------------------------------------
 
-shares: $(PNR)/$(SHARES_STAGE).odb
+shares: $(call stage_input,$(PNR)/$(SHARES_STAGE).odb)
 	mkdir -p $(CHECKS)
 	set -o pipefail; \
 	SHARES_INPUT=$(abspath $(PNR))/$(SHARES_STAGE).odb \
@@ -151,7 +157,7 @@ shares: $(PNR)/$(SHARES_STAGE).odb
 	grep -q '^shares: PASS$$' $(CHECKS)/shares_$(SHARES_STAGE).log
 
 # Every RVT and LVT cell of a copy of the placed DEF becomes SLVT.
-shares-bad: $(PNR)/3_place.odb
+shares-bad: $(call stage_input,$(PNR)/3_place.odb)
 	mkdir -p $(CHECKS)/bad
 	sed 's/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)[RL] /\1SL /' $(PNR)/3_place.def > $(CHECKS)/bad/slvt.def
 	if SHARES_INPUT=$(abspath $(CHECKS))/bad/slvt.def \
@@ -160,3 +166,13 @@ shares-bad: $(PNR)/3_place.odb
 	fi
 	grep '^SLVT cells .* FAIL' $(CHECKS)/bad/shares.log
 	@echo "shares-bad: the all-SLVT copy failed, as it must"
+
+# -----------------------------------------------------------------------------
+# Database edits
+# -----------------------------------------------------------------------------
+
+# A Tcl script that reads and writes the stage databases, such as a fault
+# planted in a copy of the build: make edit-database EDIT_SCRIPT=FILE
+edit-database:
+	test -f "$(EDIT_SCRIPT)"
+	set -o pipefail; $(call RUN_DATABASE_CHECK,$(EDIT_SCRIPT)) 2>&1 | tee $(PNR)/$(notdir $(EDIT_SCRIPT)).log

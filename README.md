@@ -95,8 +95,11 @@ and mutant checks of the sign-off command, synthesis, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off on
 the placed DEF, and the floorplan and scan check with its failing bad case.
 `make signoff` rebuilds the layout from the RTL to GDS, runs the project's
-own checks and then the whole sign-off. `make views` writes the hand-off
-views. `make model` runs the Murphi models of the lock protocol (outside CI).
+own checks and their bad cases, which must fail, and then the whole sign-off.
+The sign-off's faults check plants a fault for each own check in a copy of
+the project and its build, as listed at the end of `signoff/amo_proxy.toml`.
+`make views` writes the hand-off views. `make model` runs the Murphi models of
+the lock protocol (outside CI).
 
 | Target | Result |
 | --- | --- |
@@ -104,11 +107,13 @@ views. `make model` runs the Murphi models of the lock protocol (outside CI).
 | `make floorplan`, `place`, `cts`, `route`, `final` | `build/pnr/N_stage.odb`, with DEF, netlist, timing report and picture |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make checks` | scan flush, four-state reset check, clock report, shares |
+| `make checks-bad`, `check-floorplan-bad` | the bad cases of the own checks, each passing when its check fails |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlists, Liberty and SPEF for each corner, pin list, SDC, clock report |
-| `make signoff` | the full sign-off run of `signoff/amo_proxy.toml` |
+| `make signoff` | the own checks, their bad cases and the full sign-off run of `signoff/amo_proxy.toml` |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
-link to a cache folder.
+link to a cache folder. With `AS_BUILT=1` the own checks read the build as it
+stands and never remake a stage, as in the copies of the faults check.
 
 The project needs the installed sign-off command (`signoff`), OpenROAD,
 KLayout, Verilator, Python 3, rumur (for `make model`) and the four
