@@ -75,3 +75,53 @@ workload = "test=workload"
 fakeram7_64x256 = 3.0
 fakeram_256x64  = 3.0
 fakeram7_256x32 = 3.0
+
+# -----------------------------------------------------------------------------
+# Faults: bad cases of the own checks
+# -----------------------------------------------------------------------------
+
+# The copy of the build holds only the large files that a fault needs, and
+# make would remake the missing stages before a layout check. Every layout
+# check therefore runs with AS_BUILT=1, on the files as planted. The commands
+# keep to one thread, since the faults run side by side.
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sh tests/faults/cut_scan_chain.sh"
+command = "make scan-flush AS_BUILT=1 THREADS=1"
+says    = "flops on chains  13280 of 13427  FAIL"
+needs   = ["build/pnr/6_final.v"]
+
+[[fault]]
+name    = "sweep_count_unreset"
+patch   = "tests/faults/sweep_count_unreset.patch"
+command = "make reset-check THREADS=1"
+says    = "sweep            no request credit within 320 cycles of release  FAIL"
+
+[[fault]]
+name    = "sweep_count_unreset_netlist"
+build   = "python3 tests/faults/sweep_count_unreset_netlist.py"
+command = "make reset-check-netlist AS_BUILT=1 THREADS=1"
+says    = "sweep            no request credit within 320 cycles of release  FAIL"
+needs   = ["build/pnr/6_final.v"]
+
+[[fault]]
+name    = "placed_as_final"
+build   = "sh tests/faults/placed_as_final.sh"
+command = "make clock-report AS_BUILT=1 THREADS=1"
+says    = "clock report: 38 items FAIL"
+needs   = ["build/pnr/3_place.odb", "build/pnr/6_final.odb"]
+
+[[fault]]
+name    = "slvt_cells"
+build   = "make edit-database EDIT_SCRIPT=tests/faults/slvt_cells.tcl THREADS=1"
+command = "make shares AS_BUILT=1 THREADS=1"
+says    = "shares: 1 items FAIL"
+needs   = ["build/pnr/6_final.odb"]
+
+[[fault]]
+name    = "turned_macro"
+build   = "make edit-database EDIT_SCRIPT=tests/faults/turned_macro.tcl THREADS=1"
+command = "make check-floorplan AS_BUILT=1 THREADS=1"
+says    = "check_floorplan: 1 items failed"
+needs   = ["build/pnr/3_place.odb", "build/synth/amo_proxy.v"]
