@@ -28,7 +28,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
-        check-floorplan check-floorplan-bad early signoff views model clean FORCE
+        check-floorplan check-floorplan-bad early signoff release views model clean FORCE
 
 all: final
 
@@ -133,14 +133,29 @@ early: $(PNR)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
 
 # The own checks run first, then their bad cases, which must fail, and the
-# sign-off command last, whatever the result before it, so that one run gives
-# every verdict. The target fails when any of the three fails.
-signoff: final
+# sign-off command, whatever the result before it, so that one run gives every
+# verdict. The SRAM power check reads the command's power run, so it comes
+# last. The target fails when any of them fails. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+define SIGNOFF_RUN
 	failed=0; \
 	$(MAKE) -k checks || failed=1; \
 	$(MAKE) -k checks-bad check-floorplan-bad || failed=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || failed=1; \
+	$(1) \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(2) || failed=1; \
+	$(MAKE) -k sram-power-check sram-power-bad || failed=1; \
 	exit $$failed
+endef
+
+signoff: final
+	$(call SIGNOFF_RUN,,$(SIGNOFF_FLAGS))
+
+# The release also writes the hand-off views with their check, and applies
+# the release bars, under which nothing may be open.
+release: final
+	$(call SIGNOFF_RUN,$(MAKE) views || failed=1;,--release)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
