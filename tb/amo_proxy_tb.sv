@@ -2404,15 +2404,17 @@ module amo_proxy_tb;
   // until the waiters are in place. The host then answers in every second
   // cycle while refused atomics arrive at full rate, so a counted completion
   // is ready in nearly every cycle for about 150 cycles. The counts of the
-  // requesters must still come out exact.
-  task automatic test_counter_fill();
+  // requesters must still come out exact. In the second round the host
+  // answers in every cycle once the counter queue has had 80 cycles to fill,
+  // so that results arrive while the queue is full.
+  task automatic counter_fill_round(bit catch_up);
     int         first_requester = 64;
     int         requesters      = 16;
     int         refused         = 64;
+    int         catch_up_cycle  = 80;
     amo_request last;
     longint     start;
 
-    preamble();
     set_host(2, 2, 1'b1, 100, 100);
     traffic.error_percent = 10;
     responses_held = 1'b1;
@@ -2430,13 +2432,19 @@ module amo_proxy_tb;
     end
     start = cycle;
     while ((slots_busy > 0 || pending_reads.size() > 0) && cycle - start < 2000) begin
-      responses_held = !responses_held;
+      responses_held = !responses_held && !(catch_up && cycle - start >= catch_up_cycle);
       @(posedge clk);
     end
     responses_held        = 1'b0;
     traffic.error_percent = 0;
     wait_quiet();
     check_exact_counts(first_requester, first_requester + requesters - 1);
+  endtask
+
+  task automatic test_counter_fill();
+    preamble();
+    counter_fill_round(1'b0);
+    counter_fill_round(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
