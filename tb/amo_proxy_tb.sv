@@ -44,13 +44,16 @@ module amo_proxy_tb;
   // Fixed latencies of the block, used only to place directed stimulus: a
   // header sent at label h reaches the conflict check in cycle h + 7, and a
   // slot released by a write accepted at label w, or by an error response
-  // accepted at label e, is processed in cycle w + 1 or e + 5. With the
-  // completion FIFO of 128 entries full, the result of a response accepted
-  // at label r is saved in cycle r + 5.
+  // accepted at label e, is processed in cycle w + 1 or e + 5. An atomic
+  // that waits in decode for a slot that a write accepted at label w frees
+  // has its read transferred at label w + 2. With the completion FIFO of 128
+  // entries full, the result of a response accepted at label r is saved in
+  // cycle r + 5.
   localparam int CHECK_DELAY     = 7;
   localparam int WRITE_RELEASE   = 1;
   localparam int ERROR_RELEASE   = 5;
   localparam int SAVE_DELAY      = 5;
+  localparam int READ_AFTER_FREE = 2;
   localparam int COMPLETION_FIFO = 128;
 
   localparam int EVENT_RELEASE     = 0;
@@ -1719,6 +1722,58 @@ module amo_proxy_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Same-line atomics allocated in consecutive cycles
+  // ---------------------------------------------------------------------------
+
+  // Every slot holds a filler, so A to X waits in decode with B to X behind
+  // it. Two fillers are then written back in consecutive cycles. A takes the
+  // first freed slot, and B reaches the conflict check in the next cycle,
+  // when the second slot is free too, so only the compare with A's new slot
+  // keeps B from a second lock on X.
+  task automatic play_back_to_back(int slot_a, int slot_b);
+    string      name;
+    bit [41:0]  x;
+    amo_request a, b, first, second;
+    amo_request all[$];
+    longint     start;
+
+    name = $sformatf("same-line atomics in consecutive cycles, slots %0d and %0d", slot_a, slot_b);
+    if (trace) note(name);
+    x = case_line();
+    fill_slots();
+    a = add_one(x);
+    b = add_one(x);
+    wait_settled(b);
+
+    first          = filler[slot_a];
+    second         = filler[slot_b];
+    filler[slot_a] = null;
+    filler[slot_b] = null;
+    start = cycle + 2;
+    schedule(start, EVENT_RELEASE, first.line);
+    schedule(start + 1, EVENT_RELEASE, second.line);
+    all = '{a, b, first, second};
+    wait_done(all);
+
+    expect_timing(name, "write acceptance of the second filler", second.write_cycle, first.write_cycle + 1);
+    expect_timing(name, "read of A", a.read_cycle, first.write_cycle + READ_AFTER_FREE);
+    expect_result(name, a, STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, 1);
+    expect_line(name, x, 2);
+  endtask
+
+  task automatic case_back_to_back();
+    int locks;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < locks; run++) begin
+      play_back_to_back(run, (run + 11) % locks);
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Completion context read while its write is still buffered
   // ---------------------------------------------------------------------------
 
@@ -1969,6 +2024,7 @@ module amo_proxy_tb;
     case_append_wake();
     case_held_link_forward();
     case_held_link_stall();
+    case_back_to_back();
     case_context_forward();
   endtask
 
