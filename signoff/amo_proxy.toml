@@ -75,3 +75,39 @@ workload = "test=workload"
 fakeram7_64x256 = 3.0
 fakeram_256x64  = 3.0
 fakeram7_256x32 = 3.0
+
+# -----------------------------------------------------------------------------
+# Faults: hazards of the design review
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/conflict_back_to_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_forward_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_pair_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/save_dropped_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saved_overtaken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_unreserved.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_keeps_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_in_reset.patch"
+fails = "bench"
