@@ -11,7 +11,8 @@ they could show with a failing case is listed below, and the plan was fixed
 for each one.
 
 The last column names the testbench run, Murphi model or flow check that is
-planned to cover the case.
+planned to cover the case, and the fault patch that brings the case back into
+the RTL (section 3).
 
 1. First review
 ===============
@@ -36,7 +37,8 @@ The first review of the plan found the twelve faults below.
      - An error response releases the slot as a write acceptance does and
        issues the head waiter's locked read. Both Murphi models include read
        errors.
-     - ``+test=errors``, ``model/messages.m``, ``model/pipeline.m``
+     - ``+test=errors``, ``model/messages.m``, ``model/pipeline.m``,
+       fault ``tests/faults/error_keeps_slot.patch``
    * - 2
      - The fabric returns completion credits in the first cycles after reset,
        while the block is in its synchronizer or its sweep. The pulses were
@@ -58,7 +60,7 @@ The first review of the plan found the twelve faults below.
        and the host port controller, which drop credits, locks and pending
        responses. Valid, ready and credit outputs are gated with the
        synchronized reset.
-     - ``+test=reset``
+     - ``+test=reset``, fault ``tests/faults/credit_in_reset.patch``
    * - 4
      - Distinct lines at full rate and L = 56. Atomic k is allocated in cycle
        2k, and its response reads operand and context in cycle 2k + 58, the
@@ -172,7 +174,8 @@ mechanisms that those fixes added.
      - The held LNK write is compared by address with each LNK read and
        forwarded. The pipeline model is sized to two slots and five requests,
        enough to reach this case.
-     - ``+test=random`` (few lines), ``model/pipeline.m``
+     - ``+test=random`` (few lines), ``model/pipeline.m``,
+       fault ``tests/faults/link_forward_missing.patch``
    * - 14
      - In one cycle slot 4's write is accepted and slot 9's read returns an
        error. Both slots release, but LNK serves one wake read per cycle, so
@@ -181,7 +184,7 @@ mechanisms that those fixes added.
      - Each slot has a pending-release bit, and one release is carried out
        per cycle, write acceptances first. A pending slot is still held for
        conflict checks and appends.
-     - ``+test=errors``
+     - ``+test=errors``, fault ``tests/faults/release_pair_lost.patch``
    * - 15
      - The completion FIFO is full. Tracker ID 72 saves its original value
        into OPQ1 in the cycle in which the response of tracker ID 100 reads
@@ -192,7 +195,8 @@ mechanisms that those fixes added.
        allocation writes. The buffer has two entries and forwards the
        youngest match, and ALU stage 2 or the allocation waits while it is
        full.
-     - ``+test=backpressure``
+     - ``+test=backpressure``,
+       fault ``tests/faults/save_dropped_on_read.patch``
    * - 16
      - The completion FIFO stays almost full. Each place that opens goes to
        the result coming straight from the ALU, so a saved completion waits
@@ -200,7 +204,7 @@ mechanisms that those fixes added.
      - medium
      - While any completion is saved, new results are saved too, and saved
        completions are served in the order they were saved.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, fault ``tests/faults/saved_overtaken.patch``
    * - 17
      - After a long back-pressure, saved completions and new results leave
        one per cycle, and each needs a two-cycle CNT read-modify-write. The
@@ -210,4 +214,67 @@ mechanisms that those fixes added.
      - A counter-queue entry is reserved before a counted completion is
        accepted. Without one, results are saved as if the completion FIFO
        were full, and requests that would complete with UR wait at ingress.
-     - ``+test=backpressure``, ``+test=config``
+     - ``+test=backpressure``, ``+test=config``,
+       fault ``tests/faults/count_unreserved.patch``
+
+3. Planted faults
+=================
+
+Each patch in ``tests/faults`` brings one case of the tables above back into
+the RTL, written as a designer could have written it. Sign-off's faults
+check applies each patch to a copy of the project and requires a run of the
+bench to fail on it. One more patch plants a hazard of the plan that no
+review listed. The conflict check must see a slot that was allocated in the
+cycle before, or a same-line atomic right behind that slot's owner takes a
+second slot for the line.
+
+The table below gives the run that failed first on each patch in the faults
+check of sign-off, with the patches of commit d3f7c0d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 48
+
+   * - Patch
+     - No.
+     - Run
+     - First failure
+   * - ``conflict_back_to_back.patch``
+     - plan
+     - hotline
+     - A read of a line that is still locked, in the case of consecutive
+       allocations
+   * - ``error_keeps_slot.patch``
+     - 1
+     - hotline
+     - No completion for B in directed case 6
+   * - ``credit_in_reset.patch``
+     - 3
+     - reset
+     - ``req_credit`` high in reset
+   * - ``link_forward_missing.patch``
+     - 13
+     - hotline
+     - A host write with wrong data in the wake and append race
+   * - ``release_pair_lost.patch``
+     - 14
+     - hotline
+     - No completion for E and F, the waiters on Y, in directed case 8
+   * - ``save_dropped_on_read.patch``
+     - 15
+     - backpressure
+     - A completion with a wrong original value
+   * - ``saved_overtaken.patch``
+     - 16
+     - backpressure
+     - A completion overtaken by 450 others, against the limit of 448
+   * - ``count_unreserved.patch``
+     - 17
+     - counter_fill
+     - The counter-queue assertion of ``amo_completion``
+
+The counter queue overflows at the edge where the assertion fails, so the
+run stops before a wrong ``COUNT`` can be read. In a build without
+assertions the same run fails on its ``COUNT`` reads. The patch of finding 16
+exceeds the overtaking limit by only two completions, so the bench catches it
+with a small margin.
