@@ -82,6 +82,42 @@ fakeram_256x64  = 0.169
 fakeram7_256x32 = 0.168
 
 # -----------------------------------------------------------------------------
+# Faults: hazards of the design review
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/conflict_back_to_back.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_forward_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_pair_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/save_dropped_on_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saved_overtaken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_unreserved.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_keeps_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_in_reset.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Faults: bad cases of the own checks
 # -----------------------------------------------------------------------------
 

@@ -44,13 +44,16 @@ module amo_proxy_tb;
   // Fixed latencies of the block, used only to place directed stimulus: a
   // header sent at label h reaches the conflict check in cycle h + 7, and a
   // slot released by a write accepted at label w, or by an error response
-  // accepted at label e, is processed in cycle w + 1 or e + 5. With the
-  // completion FIFO of 128 entries full, the result of a response accepted
-  // at label r is saved in cycle r + 5.
+  // accepted at label e, is processed in cycle w + 1 or e + 5. An atomic
+  // that waits in decode for a slot that a write accepted at label w frees
+  // has its read transferred at label w + 2. With the completion FIFO of 128
+  // entries full, the result of a response accepted at label r is saved in
+  // cycle r + 5.
   localparam int CHECK_DELAY     = 7;
   localparam int WRITE_RELEASE   = 1;
   localparam int ERROR_RELEASE   = 5;
   localparam int SAVE_DELAY      = 5;
+  localparam int READ_AFTER_FREE = 2;
   localparam int COMPLETION_FIFO = 128;
 
   localparam int EVENT_RELEASE     = 0;
@@ -1719,6 +1722,58 @@ module amo_proxy_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Same-line atomics allocated in consecutive cycles
+  // ---------------------------------------------------------------------------
+
+  // Every slot holds a filler, so A to X waits in decode with B to X behind
+  // it. Two fillers are then written back in consecutive cycles. A takes the
+  // first freed slot, and B reaches the conflict check in the next cycle,
+  // when the second slot is free too, so only the compare with A's new slot
+  // keeps B from a second lock on X.
+  task automatic play_back_to_back(int slot_a, int slot_b);
+    string      name;
+    bit [41:0]  x;
+    amo_request a, b, first, second;
+    amo_request all[$];
+    longint     start;
+
+    name = $sformatf("same-line atomics in consecutive cycles, slots %0d and %0d", slot_a, slot_b);
+    if (trace) note(name);
+    x = case_line();
+    fill_slots();
+    a = add_one(x);
+    b = add_one(x);
+    wait_settled(b);
+
+    first          = filler[slot_a];
+    second         = filler[slot_b];
+    filler[slot_a] = null;
+    filler[slot_b] = null;
+    start = cycle + 2;
+    schedule(start, EVENT_RELEASE, first.line);
+    schedule(start + 1, EVENT_RELEASE, second.line);
+    all = '{a, b, first, second};
+    wait_done(all);
+
+    expect_timing(name, "write acceptance of the second filler", second.write_cycle, first.write_cycle + 1);
+    expect_timing(name, "read of A", a.read_cycle, first.write_cycle + READ_AFTER_FREE);
+    expect_result(name, a, STATUS_SC, 0);
+    expect_result(name, b, STATUS_SC, 1);
+    expect_line(name, x, 2);
+  endtask
+
+  task automatic case_back_to_back();
+    int locks;
+
+    set_host(2, 2, 1'b1, 100, 100);
+    locks = config_model.locks;
+    for (int run = 0; run < locks; run++) begin
+      play_back_to_back(run, (run + 11) % locks);
+    end
+    free_fillers();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Completion context read while its write is still buffered
   // ---------------------------------------------------------------------------
 
@@ -1969,6 +2024,7 @@ module amo_proxy_tb;
     case_append_wake();
     case_held_link_forward();
     case_held_link_stall();
+    case_back_to_back();
     case_context_forward();
   endtask
 
@@ -2404,15 +2460,17 @@ module amo_proxy_tb;
   // until the waiters are in place. The host then answers in every second
   // cycle while refused atomics arrive at full rate, so a counted completion
   // is ready in nearly every cycle for about 150 cycles. The counts of the
-  // requesters must still come out exact.
-  task automatic test_counter_fill();
+  // requesters must still come out exact. In the second round the host
+  // answers in every cycle once the counter queue has had 80 cycles to fill,
+  // so that results arrive while the queue is full.
+  task automatic counter_fill_round(bit catch_up);
     int         first_requester = 64;
     int         requesters      = 16;
     int         refused         = 64;
+    int         catch_up_cycle  = 80;
     amo_request last;
     longint     start;
 
-    preamble();
     set_host(2, 2, 1'b1, 100, 100);
     traffic.error_percent = 10;
     responses_held = 1'b1;
@@ -2430,13 +2488,19 @@ module amo_proxy_tb;
     end
     start = cycle;
     while ((slots_busy > 0 || pending_reads.size() > 0) && cycle - start < 2000) begin
-      responses_held = !responses_held;
+      responses_held = !responses_held && !(catch_up && cycle - start >= catch_up_cycle);
       @(posedge clk);
     end
     responses_held        = 1'b0;
     traffic.error_percent = 0;
     wait_quiet();
     check_exact_counts(first_requester, first_requester + requesters - 1);
+  endtask
+
+  task automatic test_counter_fill();
+    preamble();
+    counter_fill_round(1'b0);
+    counter_fill_round(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
