@@ -36,6 +36,13 @@ RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(V
 	VIEWS_ABSTRACT='-edge_detail 2' \
 	$(LAYOUT_TOOL) -exit flow/views.tcl
 
-# a check script on the views
-RUN_VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(VIEW_THREADS) VIEWS_DIR=$(abspath $(VIEWS)) \
-	$(LAYOUT_TOOL) -exit $(1)
+# resolved SDC of mode $(1) at corner $(2), from the final database with the
+# views' parasitics
+RUN_VIEWS_SDC = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(VIEW_THREADS) \
+	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+	$(LAYOUT_TOOL) -exit scripts/resolve_sdc.tcl
+
+# check script $(1) on the views in folder $(2), run from that folder; other
+# settings come from the caller's environment
+RUN_VIEWS_CHECK = env -C $(2) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(VIEW_THREADS) \
+	VIEWS_DIR=$(abspath $(2)) $(LAYOUT_TOOL) -exit $(abspath $(1))
