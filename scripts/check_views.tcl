@@ -5,10 +5,13 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lef_dir  $platform/lef
 set lib_dir  $platform/lib/NLDM
-set views    $::env(VIEWS_DIR)
+set views    [file normalize $::env(VIEWS_DIR)]
 set top      amo_proxy
 set corners  {SS TT FF}
+set modes    {func shift}
 set macros   {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+              SIMPLE 211120.lib.gz SEQ 220123.lib}
 
 set_thread_count $::env(FLOW_THREADS)
 set failures 0
@@ -21,19 +24,253 @@ proc verdict {item passed detail} {
   puts [format "%-34s %-52s %s" $item $detail [expr {$passed ? "PASS" : "FAIL"}]]
 }
 
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "check views: $failures items FAIL"
+    exit 1
+  }
+  puts "check views: PASS"
+  exit
+}
+
 # sorted names of ports or library pins
 proc names {objects} {
   lsort [lmap object $objects {get_name $object}]
 }
 
 # -----------------------------------------------------------------------------
+# Timing with one SDC at one corner
+# -----------------------------------------------------------------------------
+
+# With VIEWS_SDC set, the session times the netlist and parasitics of the
+# views at VIEWS_CORNER with that SDC alone, and writes its slacks into
+# VIEWS_RESULTS. VIEWS_FLOW=1 marks the flow's own SDC, which is read as
+# sign-off reads it. A delivered SDC is compared with the flow's results,
+# which must be there already.
+if {[info exists ::env(VIEWS_SDC)]} {
+  set corner  $::env(VIEWS_CORNER)
+  set mode    $::env(VIEWS_MODE)
+  set sdc     $::env(VIEWS_SDC)
+  set results $::env(VIEWS_RESULTS)
+  set flow    [expr {[info exists ::env(VIEWS_FLOW)] && $::env(VIEWS_FLOW)}]
+  set kind    [expr {$flow ? "flow" : "delivered"}]
+
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} $releases {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+  read_verilog $views/$top.v
+  link_design $top
+  read_spef $views/${top}_$corner.spef
+
+  if {$flow} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+  } else {
+    # Every line must be a constraint with literal values: no variables, no
+    # procedures and no command inside brackets but an object query.
+    set allowed {create_clock create_generated_clock set_clock_uncertainty
+      set_clock_latency set_clock_transition set_propagated_clock
+      set_clock_groups set_case_analysis set_timing_derate set_driving_cell
+      set_input_transition set_load set_max_transition set_max_capacitance
+      set_max_fanout set_input_delay set_output_delay set_max_delay
+      set_min_delay set_false_path set_multicycle_path set_disable_timing}
+    set queries {get_ports get_pins get_clocks get_lib_cells get_cells get_nets list}
+    set handle [open $sdc]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set refused {}
+    foreach line [split $text \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} {
+        continue
+      }
+      set word [lindex [split $line] 0]
+      set inner [regexp -all -inline {\[([A-Za-z_]\w*)} $line]
+      set inner [lmap {match name} $inner {set name}]
+      if {$word ni $allowed || [string first "\$" $line] >= 0 || [string first ";" $line] >= 0
+          || [llength [lmap name $inner {if {$name in $queries} continue; set name}]]} {
+        lappend refused $line
+      }
+    }
+    verdict "literal [file tail $sdc]" [expr {[llength $refused] == 0}] \
+      [expr {[llength $refused] ? "not literal: [string range [lindex $refused 0] 0 60]"
+                                : "only constraints with literal values"}]
+
+    # An SDC for the integrator must stand alone, so a source command in it
+    # fails, even where the file exists on this machine.
+    rename source source_file
+    proc source {args} {
+      error "sources [lindex $args end], which is not among the views"
+    }
+    set status [catch {read_sdc $sdc} message]
+    rename source {}
+    rename source_file source
+    verdict "load [file tail $sdc]" [expr {$status == 0}] \
+      [expr {$status ? $message : "read in [pwd]"}]
+    if {$status} {
+      finish
+    }
+  }
+
+  # worst slack of the paths from or to a group of ports
+  proc group_slack {side from to} {
+    set selection {}
+    if {[llength $from]} {
+      lappend selection -from $from
+    }
+    if {[llength $to]} {
+      lappend selection -to $to
+    }
+    set worst ""
+    foreach end [find_timing_paths {*}$selection -path_delay $side \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  set groups [list \
+    "req_* in"   [get_ports -quiet -filter "direction == input"  req_*]  {} \
+    "cpl_* in"   [get_ports -quiet -filter "direction == input"  cpl_*]  {} \
+    "host_* in"  [get_ports -quiet -filter "direction == input"  host_*] {} \
+    "scan_in"    [get_ports -quiet scan_in*] {} \
+    "rst_n"      [get_ports -quiet rst_n] {} \
+    "req_* out"  {} [get_ports -quiet -filter "direction == output" req_*] \
+    "cpl_* out"  {} [get_ports -quiet -filter "direction == output" cpl_*] \
+    "host_* out" {} [get_ports -quiet -filter "direction == output" host_*] \
+    "scan_out"   {} [get_ports -quiet scan_out*]]
+
+  set slacks [dict create \
+    setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    hold  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+  foreach {name from to} $groups {
+    foreach {label side} {setup max hold min} {
+      set slack [group_slack $side $from $to]
+      dict set slacks "$name $label" [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}]
+    }
+  }
+  file mkdir $results
+  set handle [open $results/${kind}_${mode}_$corner.txt w]
+  dict for {key value} $slacks {
+    puts $handle "$key,$value"
+  }
+  close $handle
+
+  if {$flow} {
+    puts [format "flow %s %s: worst setup %s ps, hold %s ps" $mode $corner \
+      [dict get $slacks setup] [dict get $slacks hold]]
+    finish
+  }
+
+  # ---------------------------------------------------------------------------
+  # Delivered SDC against the flow's
+  # ---------------------------------------------------------------------------
+
+  set handle [open $results/flow_${mode}_$corner.txt]
+  set reference {}
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set reference {*}[split $line ,]
+  }
+  close $handle
+
+  foreach side {setup hold} {
+    set own [dict get $slacks $side]
+    set theirs [dict get $reference $side]
+    verdict "$side slack $mode $corner" [expr {abs($own - $theirs) < 0.01}] \
+      [format "delivered %.1f ps, flow %.1f ps" $own $theirs]
+  }
+
+  puts ""
+  puts [format "%-12s %-6s %12s %12s %10s" "ports" "check" "flow, ps" "delivered" "change"]
+  foreach {name from to} $groups {
+    foreach side {setup hold} {
+      set own [dict get $slacks "$name $side"]
+      set theirs [dict get $reference "$name $side"]
+      if {$own eq "untimed" || $theirs eq "untimed"} {
+        puts [format "%-12s %-6s %12s %12s" $name $side $theirs $own]
+      } else {
+        puts [format "%-12s %-6s %12.1f %12.1f %+10.1f" $name $side $theirs $own [expr {$own - $theirs}]]
+      }
+    }
+  }
+  puts ""
+
+  # ---------------------------------------------------------------------------
+  # Port arcs of flat timing, for the comparison with the timing models
+  # ---------------------------------------------------------------------------
+
+  # The clock driver's delay at the clk pin, late in the launch and early in
+  # the capture of a path between registers. The models count from the pin.
+  set pin [lindex [all_registers -edge_triggered -clock_pins] 0]
+  with_output_to_variable report {
+    report_checks -path_delay max -from $pin -to [all_registers -data_pins] \
+      -format full_clock_expanded -digits 4
+  }
+  set driver [regexp -all -inline -line {^\s*[-\d.]+\s+([-\d.]+)\s+\^\s+clk \(in\)$} $report]
+  if {[llength $driver] != 4} {
+    error "check views: no launch and capture at the clk pin in the path from [get_full_name $pin]"
+  }
+  set clk_late  [lindex $driver 1]
+  set clk_early [expr {[lindex $driver 3] - [get_property [get_clocks clk] period]}]
+
+  # Without uncertainty the required times of the inputs are the arcs
+  # themselves, less the period.
+  set_clock_uncertainty -setup 0 [get_clocks clk]
+  set_clock_uncertainty -hold 0 [get_clocks clk]
+
+  set clk [get_ports clk]
+  set handle [open $results/flat_${mode}_$corner.csv w]
+  puts $handle "# period,[get_property [get_clocks clk] period]"
+  puts $handle "# clk_arrival,$clk_early,$clk_late"
+  puts $handle "# clk_slew,[get_property $clk slew_min_rise],[get_property $clk slew_max_rise]"
+  set columns {}
+  foreach quantity {slew required arrival} {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        lappend columns ${quantity}_${side}_$edge
+      }
+    }
+  }
+  puts $handle [join [list port direction load_ff {*}$columns] ,]
+  foreach port [get_ports *] {
+    if {$port eq $clk} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set load ""
+    if {$direction eq "output"} {
+      set load [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+    }
+    set row [list [get_full_name $port] $direction $load]
+    foreach column $columns {
+      lappend row [get_property $port $column]
+    }
+    puts $handle [join $row ,]
+  }
+  close $handle
+  puts "flat arcs: $results/flat_${mode}_$corner.csv"
+  finish
+}
+
+# -----------------------------------------------------------------------------
 # Files
 # -----------------------------------------------------------------------------
 
-set files [list $top.lef $top.v $top.pg.v $top.gds ${top}_pins.csv \
-  ${top}_func.sdc ${top}_shift.sdc clock_report.txt]
+set files [list $top.lef $top.v $top.pg.v $top.gds ${top}_pins.csv clock_report.txt]
 foreach corner $corners {
   lappend files ${top}_$corner.lib ${top}_$corner.spef
+  foreach mode $modes {
+    lappend files ${top}_${mode}_$corner.sdc
+  }
 }
 set missing {}
 foreach name $files {
@@ -77,8 +314,7 @@ foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
-                           SIMPLE 211120.lib.gz SEQ 220123.lib} {
+  foreach {group release} $releases {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
   }
 }
@@ -107,12 +343,6 @@ foreach corner $corners {
   }
   verdict "parasitics ${top}_$corner.spef" [expr {$loaded == 0}] \
     "[llength $drivers] drivers without, $loaded of them loaded"
-}
-
-foreach mode {func shift} {
-  set status [catch {read_sdc $views/${top}_$mode.sdc} message]
-  verdict "constraints ${top}_$mode.sdc" [expr {$status == 0}] \
-    [expr {$status ? $message : "[llength [all_clocks]] clock"}]
 }
 
 read_verilog $views/$top.pg.v
@@ -159,8 +389,4 @@ foreach corner $corners {
     [expr {$status ? $message : "cell $library/$top, [llength $model_pins] pins as listed"}]
 }
 
-if {$failures > 0} {
-  puts "check views: $failures items FAIL"
-  exit 1
-}
-puts "check views: PASS"
+finish
