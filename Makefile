@@ -28,7 +28,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
-        check-floorplan check-floorplan-bad early signoff views model clean FORCE
+        check-floorplan check-floorplan-bad early signoff views views-check-bad model clean FORCE
 
 all: final
 
@@ -144,15 +144,19 @@ signoff: final
 # -----------------------------------------------------------------------------
 
 VIEWS        := $(BUILD)/views
-VIEW_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+VIEW_CHECK   := $(BUILD)/views_check
+VIEW_COPY    := $(VIEW_CHECK)/views
+VIEW_THREADS := $(shell t=$$(( $(THREADS) / 3 )); echo $$(( t < 1 ? 1 : t > 4 ? 4 : t )))
 VIEW_FILES   := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
                 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP)_pins.csv
+VIEW_SDCS    := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+DELIVERED    := $(VIEW_FILES) $(VIEW_SDCS) $(VIEWS)/$(TOP).gds $(VIEWS)/clock_report.txt
 
 views: $(VIEWS)/check.txt
 
-# One session for each corner, side by side. The SS session also writes the
-# abstract, the netlists and the pin list. The clock report runs first, so
-# that no more than three sessions share the threads.
+# One session for each corner, side by side, with a third of the threads
+# each. The SS session also writes the abstract, the netlists and the pin
+# list. The clock report runs first.
 $(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
 	rm -f $(VIEW_FILES)
 	$(call RUN_VIEWS,SS,1) > $(VIEWS)/views_SS.log 2>&1 & ss=$$!; \
@@ -165,28 +169,83 @@ $(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl sdc/
 	  tail -n 5 $(VIEWS)/views_*.log; rm -f $(VIEW_FILES); exit 1; \
 	fi
 
+# The SDC of each mode and corner (amo_proxy_func_SS.sdc) is the flow's,
+# read on the final database as sign-off reads it and written out with every
+# value resolved, in a session of its own.
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_FILES) $(SDC_FILES) scripts/resolve_sdc.tcl
+	$(call RUN_VIEWS_SDC,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  > $(VIEWS)/sdc_$*.log 2>&1 || { tail -n 5 $(VIEWS)/sdc_$*.log; rm -f $@; exit 1; }
+	grep '^resolve sdc:' $(VIEWS)/sdc_$*.log
+
 $(VIEWS)/$(TOP).gds: $(PNR)/6_final.odb
 	mkdir -p $(VIEWS)
 	cp $(PNR)/6_final.gds $@
-
-$(VIEWS)/$(TOP)_%.sdc: sdc/$(TOP)_%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
 
 $(VIEWS)/clock_report.txt: $(PNR)/6_final.odb
 	$(MAKE) clock-report CLOCK_STAGE=6_final
 	mkdir -p $(VIEWS)
 	cp $(CHECKS)/clock_report_6_final.txt $@
 
-# Every view is read back in a fresh session, and the fast timing model must
-# have the fast clock-to-output.
-$(VIEWS)/check.txt: $(VIEW_FILES) $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-                    $(VIEWS)/clock_report.txt scripts/check_views.tcl scripts/view_arcs.py
+# Every view is read back from a copy in a folder of its own, with the kit's
+# libraries alone. Each SDC is then timed at its corner, after the flow's own
+# SDC in a session of the same kind, and the worst slacks must agree. The
+# timing models are set beside that flat timing at SS and FF, and the fast
+# model must have the fast clock-to-output.
+$(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	cmp $(PNR)/6_final.gds $(VIEWS)/$(TOP).gds
-	set -o pipefail; $(call RUN_VIEWS_CHECK,scripts/check_views.tcl) 2>&1 | tee $@.new
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_COPY)
+	cp $(DELIVERED) $(VIEW_COPY)
+	set -o pipefail; $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) 2>&1 | tee $@.new
+	set -o pipefail; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    export VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_RESULTS=$(abspath $(VIEW_CHECK)); \
+	    log=$(VIEW_CHECK)/flow_$${mode}_$$corner.log; \
+	    VIEWS_FLOW=1 VIEWS_SDC=$(abspath sdc/$(TOP)_$$mode.sdc) \
+	      $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) > $$log 2>&1 \
+	      || { tail -n 5 $$log; exit 1; }; \
+	    VIEWS_SDC=$(TOP)_$${mode}_$$corner.sdc \
+	      $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) 2>&1 | tee -a $@.new || exit 1; \
+	  done; \
+	done
 	set -o pipefail; $(PYTHON) scripts/view_arcs.py $(foreach corner,FF TT SS,$(VIEWS)/$(TOP)_$(corner).lib) \
-	  | tee -a $@.new
+	  --flat $(VIEW_CHECK) --compare SS FF | tee $(VIEWS)/$(TOP)_arcs.txt | tee -a $@.new
 	mv $@.new $@
+
+# Three bad copies must fail: the SS functional SDC with a source of the
+# sign-off helper, which exists on this machine, the same SDC with its first
+# -min input delay at 0 in place of the resolved arrival, and flat timing
+# without the host ports for the model comparison.
+VIEW_BAD := $(BUILD)/views_check_bad
+BAD_SDC  := $(TOP)_func_SS.sdc
+
+views-check-bad: $(VIEWS)/check.txt
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)/views
+	cp $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_SS.spef $(VIEW_BAD)/views
+	cp $(VIEW_CHECK)/flow_func_SS.txt $(VIEW_BAD)
+	export VIEWS_CORNER=SS VIEWS_MODE=func VIEWS_RESULTS=$(abspath $(VIEW_BAD)) VIEWS_SDC=$(BAD_SDC); \
+	sed '0,/^set_input_delay/s//source \/opt\/signoff\/sdc.tcl\n&/' $(VIEWS)/$(BAD_SDC) > $(VIEW_BAD)/views/$(BAD_SDC); \
+	grep -n '^source ' $(VIEW_BAD)/views/$(BAD_SDC) || exit 1; \
+	if $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_BAD)/views) > $(VIEW_BAD)/sourced.log 2>&1; then \
+	  echo "views-check-bad: the SDC that sources an outside file passed"; exit 1; \
+	fi; \
+	sed '0,/^\(set_input_delay -clock clk -min\) [-0-9.]*/s//\1 0/' $(VIEWS)/$(BAD_SDC) > $(VIEW_BAD)/views/$(BAD_SDC); \
+	grep -n '^set_input_delay -clock clk -min 0 ' $(VIEW_BAD)/views/$(BAD_SDC) || exit 1; \
+	if $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_BAD)/views) > $(VIEW_BAD)/unresolved.log 2>&1; then \
+	  echo "views-check-bad: the SDC without the reference arrival passed"; exit 1; \
+	fi
+	grep '^load $(BAD_SDC) .* FAIL$$' $(VIEW_BAD)/sourced.log
+	grep '^hold slack func SS .* FAIL$$' $(VIEW_BAD)/unresolved.log
+	grep -v '^host_' $(VIEW_CHECK)/flat_func_SS.csv > $(VIEW_BAD)/flat_func_SS.csv
+	cp $(VIEW_CHECK)/flat_shift_SS.csv $(VIEW_BAD)
+	if $(PYTHON) scripts/view_arcs.py $(VIEWS)/$(TOP)_SS.lib --flat $(VIEW_BAD) --compare SS \
+	    > $(VIEW_BAD)/arcs.txt 2>&1; then \
+	  echo "views-check-bad: the comparison without host ports passed"; exit 1; \
+	fi
+	grep '^host_\* in .* FAIL$$' $(VIEW_BAD)/arcs.txt
+	@echo "views-check-bad: the three bad copies failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*
