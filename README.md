@@ -65,9 +65,13 @@ Closed:
 - The clock trunk within the plan's 130 ps to the tap inputs, since the
   clock root now stands beside the clock pin (R09).
 - Hand-off views by `make views`: GDS, abstract LEF, netlists, Liberty and
-  SPEF at SS, TT and FF (one corner a session), pin list, SDC and clock
-  report, each read back in a fresh session ([doc/integration.rst](doc/integration.rst)).
-  Built from the R09 clone, check passed.
+  SPEF at SS, TT and FF (one corner a session), pin list, clock report and
+  an SDC for each mode and corner with every value resolved, read back from a
+  copy of the views alone ([doc/integration.rst](doc/integration.rst)). The
+  delivered SDC gives the flow's worst setup and hold slack in every mode and
+  corner, and the timing models are compared with flat timing at SS and FF.
+  Built from the R09 layout, check passed, and `make views-check-bad` fails
+  on its three bad copies.
 - CI (`make ci`) passed on commits 1def96e and 15e9432 in fresh clones with
   an empty environment, in 14 to 15 minutes at 4 threads.
 
@@ -80,6 +84,11 @@ Open and known weaknesses:
   them, their power and IR drop are estimates, and drc and lvs take them as
   their LEF pins. The drc deck runs on the windows that the command draws
   (114 of 570 in R09).
+- The timing models of the views give clock-to-output at nominal delay, 5%
+  short of flat timing late and 5% long early, so the top must derate the
+  model's cell delays as its own. Their input arcs miss the driver's delay
+  into long port nets inside the block, up to 31 ps of setup at SS
+  ([doc/integration.rst](doc/integration.rst), section 8).
 - The trunk is routed at the least width with double spacing, not at double
   width. The kit allows no width between 0.032 and 0.16 um on M6 and M7, and
   0.16 um wires left a RECTONLY marker where they narrow into a pin.
@@ -104,7 +113,7 @@ views. `make model` runs the Murphi models of the lock protocol (outside CI).
 | `make floorplan`, `place`, `cts`, `route`, `final` | `build/pnr/N_stage.odb`, with DEF, netlist, timing report and picture |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make checks` | scan flush, four-state reset check, clock report, shares |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlists, Liberty and SPEF for each corner, pin list, SDC, clock report |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlists, Liberty and SPEF for each corner, pin list, SDC for each mode and corner, clock report, models against flat timing |
 | `make signoff` | the full sign-off run of `signoff/amo_proxy.toml` |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
