@@ -155,7 +155,7 @@ signoff: final
 # The release also writes the hand-off views with their check, and applies
 # the release bars, under which nothing may be open.
 release: final
-	$(call SIGNOFF_RUN,$(MAKE) views || failed=1;,--release)
+	$(call SIGNOFF_RUN,$(MAKE) views views-check-bad || failed=1;,--release)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
