@@ -135,25 +135,26 @@ on the block's, at the same pitch and offset, and its M8 straps meet the
 block's at the west and east edges.
 
 Static IR drop has a budget of 3% per rail (21 mV at 0.7 V) from the bumps to
-any cell. The block's own drop, measured from its M9 pins, is an estimate
-(each SRAM counted at 3 mW). At the chip level the drop of the chip's grid and
-that of the block add, so the chip must keep its own share within the rest of
-the budget. The table gives the split with the block's figure of run R10, the
-latest in the run table, whose sign-off figures equal R09's.
+any cell. The block's own drop, measured from its M9 pins, is an estimate,
+because each SRAM is counted at an assumed figure: 0.6 mW idle plus 2.4 mW
+times its accesses per cycle on the workload, and never less than the SRAM
+view's own power (*amo_proxy: Block Implementation Plan*, section 8). At the
+chip level the drop of the chip's grid and that of the block add, so the chip
+must keep its own share within the rest of the budget. The table gives the
+split with the block's figure of run R11, power and IR on the R09 layout with
+that basis.
 
 ==========================================  ===============  ===============
 Share                                       VDD              VSS
 ==========================================  ===============  ===============
 Budget per rail                             3.00% (21 mV)    3.00% (21 mV)
-Block, static, from its M9 pins (R10)       1.19% (8.3 mV)   1.07% (7.5 mV)
-Left for the chip, bumps to the M9 pins     1.81% (12.7 mV)  1.93% (13.5 mV)
+Block, static, from its M9 pins (R11)       1.16% (8.1 mV)   0.93% (6.5 mV)
+Left for the chip, bumps to the M9 pins     1.84% (12.9 mV)  2.07% (14.5 mV)
 ==========================================  ===============  ===============
 
-.. note::
-
-   The block's row rests on 3 mW for each SRAM, a power basis that is being
-   revised. It is to be replaced, together with the row below it, by the
-   figures of the first run measured on the new basis.
+The block draws 77.7 mW at TT on the workload in R11, 48.6 mW of it in the
+SRAMs (estimate). The worst drop on both rails lies in the standard cells near
+the west edge, not at the SRAMs.
 
 4. Clock
 ========
