@@ -136,15 +136,17 @@ early: $(PNR)/3_place.odb
 # sign-off command, whatever the result before it, so that one run gives every
 # verdict. The SRAM power check reads the command's power run, so it comes
 # last. The target fails when any of them fails. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# renews runs/signoff.csv. SIGNOFF_JOBS sets the command's cores apart from
+# the layout's THREADS, which must stay fixed for the layout to repeat.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 
 define SIGNOFF_RUN
 	failed=0; \
 	$(MAKE) -k checks || failed=1; \
 	$(MAKE) -k checks-bad check-floorplan-bad || failed=1; \
 	$(1) \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(2) || failed=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(2) || failed=1; \
 	$(MAKE) -k sram-power-check sram-power-bad || failed=1; \
 	exit $$failed
 endef
