@@ -222,6 +222,17 @@ module amo_proxy_tb;
       return request;
     endfunction
 
+    // The operands are drawn in statements of their own, first to last,
+    // because the two simulator builds evaluate the arguments of a call in
+    // opposite orders.
+    function amo_request random_operand_atomic(int kind, int size, bit [63:0] address, int requester = -1);
+      bit [127:0] operand0;
+      bit [127:0] operand1;
+      operand0 = rng.next128();
+      operand1 = rng.next128();
+      return atomic(kind, size, address, operand0, operand1, requester);
+    endfunction
+
     // A legal atomic on a line. Half of the compare-and-swaps compare with
     // the value that the line should hold by then, so that both outcomes
     // occur.
@@ -293,7 +304,7 @@ module amo_proxy_tb;
         3: address[63:48] = 16'(1 << rng.range(0, 15));
         default: address = {16'd0, 48'h0000_0000_1000 + 48'(rng.range(0, 4095) * 8)};
       endcase
-      return atomic(kind, size, address, rng.next128(), rng.next128(), requester);
+      return random_operand_atomic(kind, size, address, requester);
     endfunction
   endclass
 
@@ -2038,6 +2049,10 @@ module amo_proxy_tb;
     int         requesters[$];
     int         choice;
     int         who;
+    int         counted;
+    int         window;
+    bit         write;
+    bit [63:0]  value;
     bit [15:0]  address;
     bit [47:0]  region[4] = '{48'h0000_5000_0000, 48'h0000_6000_0000, 48'h0000_7000_0000, 48'h0000_8000_0000};
 
@@ -2077,6 +2092,8 @@ module amo_proxy_tb;
         default: ;
       endcase
 
+      // Each draw stands in a statement of its own, because simulators
+      // order the arguments of a call differently.
       for (int n = 0; n < 100; n++) begin
         choice = rng.range(0, 99);
         who    = requesters[rng.range(0, requesters.size() - 1)];
@@ -2089,26 +2106,34 @@ module amo_proxy_tb;
         end else if (choice < 90) begin
           void'(traffic.register_access(1'b0, count_address(requesters[rng.range(0, requesters.size() - 1)])));
         end else if (choice < 92) begin
-          void'(traffic.register_access(1'b1, count_address(requesters[rng.range(0, requesters.size() - 1)]),
-                                        rng.next64()));
+          counted = requesters[rng.range(0, requesters.size() - 1)];
+          value   = rng.next64();
+          void'(traffic.register_access(1'b1, count_address(counted), value));
         end else if (choice < 94) begin
           void'(traffic.register_access(1'b1, REG_LOCK_LIMIT, 64'(rng.range(0, config_model.locks + 2))));
         end else if (choice < 96) begin
-          void'(traffic.register_access(1'b1, win_ctrl_address(rng.range(1, 3)), 64'(rng.range(0, 15))));
+          window = rng.range(1, 3);
+          value  = 64'(rng.range(0, 15));
+          void'(traffic.register_access(1'b1, win_ctrl_address(window), value));
         end else begin
           // window 0 carries most of the traffic, so it is only read
           case (rng.range(0, 5))
             0: address = REG_ID;
             1: address = REG_LOCK_LIMIT;
             2: address = win_base_address(rng.range(4, 7));
-            3: address = win_limit_address(rng.range(4, 7)) + 16'(rng.chance(30) ? 4 : 0);
+            3: begin
+              address = win_limit_address(rng.range(4, 7));
+              if (rng.chance(30)) address = address + 16'h4;
+            end
             4: address = 16'(rng.range(0, 65535));
             default: address = win_ctrl_address(rng.range(0, 7)) + 16'h8;
           endcase
           if (address >= win_base_address(0) && address < win_base_address(1)) begin
             void'(traffic.register_access(1'b0, address));
           end else begin
-            void'(traffic.register_access(rng.chance(30), address, rng.next64()));
+            write = rng.chance(30);
+            value = rng.next64();
+            void'(traffic.register_access(write, address, value));
           end
         end
       end
@@ -2181,12 +2206,12 @@ module amo_proxy_tb;
       foreach (kinds[k]) begin
         for (size = 2; size <= ((kinds[k] == KIND_COMPARE_SWAP) ? 4 : 3); size++) begin
           address = {16'd0, base[w]};
-          void'(traffic.atomic(kinds[k], size, address, rng.next128(), rng.next128()));
-          void'(traffic.atomic(kinds[k], size, address - 64'(1 << size), rng.next128(), rng.next128()));
+          void'(traffic.random_operand_atomic(kinds[k], size, address));
+          void'(traffic.random_operand_atomic(kinds[k], size, address - 64'(1 << size)));
           address = {16'd0, limit[w] + 48'd1} & ~64'((1 << size) - 1);
-          void'(traffic.atomic(kinds[k], size, address - 64'(1 << size), rng.next128(), rng.next128()));
-          void'(traffic.atomic(kinds[k], size, address, rng.next128(), rng.next128()));
-          void'(traffic.atomic(kinds[k], size, address + 64'(1 << size), rng.next128(), rng.next128()));
+          void'(traffic.random_operand_atomic(kinds[k], size, address - 64'(1 << size)));
+          void'(traffic.random_operand_atomic(kinds[k], size, address));
+          void'(traffic.random_operand_atomic(kinds[k], size, address + 64'(1 << size)));
         end
       end
     end
@@ -2208,13 +2233,13 @@ module amo_proxy_tb;
     address = {16'd0, MAIN_BASE + 48'h1000};
     for (int kind = 0; kind < 16; kind++) begin
       if (kind < KIND_FETCH_ADD || kind > KIND_CONFIG_WRITE) begin
-        void'(traffic.atomic(kind, 3, address, rng.next128(), rng.next128()));
+        void'(traffic.random_operand_atomic(kind, 3, address));
       end
     end
     for (int s = 0; s < 16; s++) begin
       void'(traffic.atomic(KIND_FETCH_ADD, s, address, rng.next128(), 0));
       void'(traffic.atomic(KIND_SWAP, s, address + 64'h40, rng.next128(), 0));
-      void'(traffic.atomic(KIND_COMPARE_SWAP, s, address + 64'h80, rng.next128(), rng.next128()));
+      void'(traffic.random_operand_atomic(KIND_COMPARE_SWAP, s, address + 64'h80));
     end
     for (int s = 2; s <= 4; s++) begin
       for (int misalign = 1; misalign < (1 << s); misalign = misalign * 2) begin

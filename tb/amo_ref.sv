@@ -72,12 +72,22 @@ package amo_ref_pkg;
       return z ^ (z >> 31);
     endfunction
 
+    // Wide values are filled from the top word down, one draw per
+    // statement, because the order of the operands of a concatenation is
+    // left open by the language.
     function bit [127:0] next128();
-      return {next64(), next64()};
+      bit [127:0] value;
+      value[127:64] = next64();
+      value[63:0]   = next64();
+      return value;
     endfunction
 
     function bit [255:0] next256();
-      return {next64(), next64(), next64(), next64()};
+      bit [255:0] value;
+      for (int word = 3; word >= 0; word--) begin
+        value[64 * word +: 64] = next64();
+      end
+      return value;
     endfunction
 
     // uniform in low to high, both included
