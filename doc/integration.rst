@@ -8,8 +8,10 @@ its signal pins on three die edges, its supply pins on M9, and views for
 timing and placement at the chip level. This note gives what the port
 integrator needs beyond the interface and register specification
 (*amo_proxy: Interface and Register Specification*). Figures measured on the
-views come from ``make views`` on the R09 layout, which run R10 rebuilt byte
-for byte.
+views come from ``make views`` in run R13, the release run of 1.0, whose
+layout is byte for byte that of R09. The views of R13 equal, apart from
+folder names in the check's log, those that ``make views`` wrote earlier from
+the same layout.
 
 1. Hand-off views
 =================
@@ -93,7 +95,7 @@ The block is a rectangle of 298.944 by 186.840 um with the long side
 horizontal, as the LEF view gives it. Signals use M1 to M7 inside the block.
 M8 and M9 belong to the chip's power grid, and the block's own straps on M8
 and M9 join it there (section 3). The table gives the pins by edge and layer,
-from ``amo_proxy_pins.csv`` of ``make views`` on the R09 layout.
+from ``amo_proxy_pins.csv`` of ``make views`` in R13.
 
 ===========  ===========================  =====  =====  =====  =====  ===================
 Edge         Ports                        Pins   M4     M5     M6     Span
@@ -141,18 +143,17 @@ times its accesses per cycle on the workload, and never less than the SRAM
 view's own power (*amo_proxy: Block Implementation Plan*, section 8). At the
 chip level the drop of the chip's grid and that of the block add, so the chip
 must keep its own share within the rest of the budget. The table gives the
-split with the block's figure of run R11, power and IR on the R09 layout with
-that basis.
+split with the block's figure of the release run R13.
 
 ==========================================  ===============  ===============
 Share                                       VDD              VSS
 ==========================================  ===============  ===============
 Budget per rail                             3.00% (21 mV)    3.00% (21 mV)
-Block, static, from its M9 pins (R11)       1.16% (8.1 mV)   0.93% (6.5 mV)
+Block, static, from its M9 pins (R13)       1.16% (8.1 mV)   0.93% (6.5 mV)
 Left for the chip, bumps to the M9 pins     1.84% (12.9 mV)  2.07% (14.5 mV)
 ==========================================  ===============  ===============
 
-The block draws 77.7 mW at TT on the workload in R11, 48.6 mW of it in the
+The block draws 77.7 mW at TT on the workload in R13, 48.6 mW of it in the
 SRAMs (estimate). The worst drop on both rails lies in the standard cells near
 the west edge, not at the SRAMs.
 
@@ -168,7 +169,7 @@ ports (the fabric link end and the host port controller) must therefore be
 clocked as late as that mean, which section 7 gives for each corner (260.0 ps
 after the ``clk`` pin at SS, 206.1 ps at TT and 177.5 ps at FF, midway between
 early and late arrival). The table gives the block's insertion from
-``clock_report.txt`` of ``make views`` on the R09 layout, late arrival at SS
+``clock_report.txt`` of ``make views`` in R13, late arrival at SS
 and early arrival at FF.
 
 =============================  ====================  ====================
@@ -232,7 +233,7 @@ step.
 ``scan_en`` high shifts the 16 chains on ``clk`` at up to 100 MHz, the
 ``shift`` mode of the constraints. Every flop except the two reset
 synchronizer stages is on a chain, from ``scan_in[i]`` to ``scan_out[i]``, and
-the chains hold 839 or 840 flops (13,427 in all) in the R09 layout. The chains
+the chains hold 839 or 840 flops (13,427 in all) in the 1.0 layout. The chains
 invert from stage to stage, so a pattern emerges at ``scan_out`` inverted when
 the chain holds an odd number of flops. The scan flush of the layout shifts
 888 cycles through every chain. Clock gates open while ``scan_en`` is high.
@@ -271,7 +272,7 @@ the mean arrival at the registers, and the delivered files count them from the
 ideal edge at the ``clk`` pin. The arrival is added to each input delay, late
 to ``-max`` and early to ``-min``, and subtracted from each output delay, early
 from ``-max`` and late from ``-min``. The table gives the reference of each
-corner, from ``make views`` on the R09 layout.
+corner, from ``make views`` in R13.
 
 ======  ========================================================  ======  ======  ==============
 Corner  Reference register                                        Early   Late    Mean of the
@@ -289,7 +290,7 @@ arrival.
 
 The read-back check times every delivered file on the netlist and SPEF of the
 copy, after the flow's own file in a session of the same kind. The table gives
-the worst slack of both, from ``make views`` on the R09 layout. The flow's
+the worst slack of both, from ``make views`` in R13. The flow's
 file was read with its drivers, as sign-off reads it, so these figures differ
 from those of the model sessions in ``amo_proxy_*.timing.rpt``, which have none.
 
@@ -337,7 +338,7 @@ plus the block's part of the net, which the model gives as the pin's
 capacitance. Each figure is the worst of its group over both data edges, and
 the last column is the largest difference at a single port.
 
-The table gives the comparison at SS, from ``make views`` on the R09 layout.
+The table gives the comparison at SS, from ``make views`` in R13.
 
 ==============  =======================  =====  ======  ======  ==========  =========================
 Ports           Arc                      Pins   Model   Flat    Model -     Largest at one port
@@ -421,7 +422,7 @@ The limits below apply to the views and to the figures of this note.
 - The fake RAMs are empty cells in the GDS, and sign-off's drc and lvs take
   them as their LEF pins.
 - The DRC of the sign-off command runs on windows that it draws (114 of 570 in
-  R09), so it samples the die and does not cover all of it.
+  R13), so it samples the die and does not cover all of it.
 - The SPEF of the three corners is one extraction, since the kit has one set
   of rules, so the views have no RC corners.
 - The timing models give clock-to-output without the derate, and input arcs

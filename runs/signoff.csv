@@ -10,7 +10,7 @@ amo_proxy,exceptions,10
 amo_proxy,hold_slack_ns,0.009752
 amo_proxy,max_delays_ns,0.5
 amo_proxy,period_ns,1
-amo_proxy,power_mw,77.7132
+amo_proxy,power_mw,77.7143
 amo_proxy,setup_slack_ns,0.051363
 amo_proxy,synth_cells,57468
 amo_proxy,timed_endpoints,61850

@@ -11,14 +11,28 @@ and about 57,000 standard cells.
 
 ![Layout](doc/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit a218404, tagged `v1.0`. Run R13 was `make release` from
+a fresh clone of that commit with an empty environment. It rebuilt the layout
+from the RTL to GDS, ran the project's own checks and their bad cases, wrote
+the hand-off views and passed their read-back check and its bad cases, and ran
+`signoff run signoff/amo_proxy.toml --release`, which ended in **SIGNOFF
+PASS** with nothing open (30 checks passed, 4 had nothing to judge, 94
+minutes). Run R12 was `make signoff` from another fresh clone of the same
+commit, with `--record`, and also ended in SIGNOFF PASS (29 checks passed,
+faults 14 of 14). `signoff/pending` is empty. Later commits change only
+documents and run records. What 1.0 holds, how to rebuild it and its known
+weaknesses are in [doc/release.rst](doc/release.rst), and the run records are
+[runs/r13_release.rst](runs/r13_release.rst) and
+[runs/r12_make_signoff.rst](runs/r12_make_signoff.rst).
+
 ## Targets and results
 
-The figures come from run R09: the layout rebuilt by make from a fresh clone
-of commit 1def96e and the whole sign-off run on it, with the project's own
-check scripts on the same database (run record
-[runs/r09_clock_root.rst](runs/r09_clock_root.rst)). The trunk rows come from
-the clock report of commit 34b76a2 on that database.
-Figures that rest on the typical-only SRAM views are estimates.
+The figures come from run R13 on commit a218404: the sign-off figures from
+its report, the others from the own checks of the same make run. R12 gave the
+same figures. Figures that rest on the typical-only SRAM views or on the
+assumed SRAM power are estimates.
 
 | Target | Limit | Measured | Judged by |
 | --- | --- | --- | --- |
@@ -32,48 +46,48 @@ Figures that rest on the typical-only SRAM views are estimates.
 | SRAM clock offset (plan) | 35 to 65 ps early | 48.7 to 56.7 ps early | clock report |
 | Hold buffers | under 10% of cell area | 6.02% | shares |
 | SLVT cells | at most 25% | 2.62% | shares |
-| Static IR drop per rail | at most 3% | VDD 1.19%, VSS 1.07% (estimate, 3 mW per SRAM) | sign-off ir |
+| Static IR drop per rail | at most 3% | VDD 1.16%, VSS 0.93% (estimate) | sign-off ir |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over, worst slew 0.266 of 0.32 ns | sign-off electrical |
 | DRC, LVS | clean | 0 markers judged; 0 opens, 0 shorts | sign-off drc, lvs |
+| Antenna | no violation | not applicable: the kit's LEF has no antenna rules, so check_antennas has nothing to judge | sign-off antenna |
 | Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | sign-off bench, goals |
 | Read data to write request | at most 7 cycles | 5 (4 by the bench's count) | bench, every atomic |
-| Coverage and mutants | 90%; 85% and 70% of mutants | 100% lines and branches; 30 of 30, 19 of 20 | sign-off coverage, mutants |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | sign-off coverage, mutants |
+| Planted faults | each caught | 14 of 14 (8 review hazards, 6 own-check bad inputs) | sign-off faults |
 | Scan chains | every chain shifts | 16 chains, 888 cycles | scan flush |
 | Reset | no control output unknown | pass on RTL and netlist | reset check |
-| Outline | 1.6:1 from 54% utilization | 298.944 x 186.840 um, 55,854.7 um2; 58.72% after routing | sign-off placement, floorplan check |
+| Outline | 298.944 x 186.840 um, 55,854.0 to 55,855.5 um2 | 55,854.7 um2; 58.72% utilization after routing | sign-off goals, placement; floorplan check |
 | Cells (planned 50,000) | ceiling of 100,000 in the limits | 57,468 at synthesis, LOCKS = 32 | sign-off size |
-| Power at TT on the workload | reported | 123.5 mW, 94.4 mW of it SRAMs (estimate) | sign-off power |
+| Power at TT on the workload | reported | 77.7 mW, 48.6 mW of it SRAMs (estimate) | sign-off power |
+
+The SRAM power is assumed: each SRAM draws 0.6 mW idle plus 2.4 mW times its
+accesses per cycle on the workload, and the configuration adds to each SRAM
+cell the least figure that lifts every instance above that basis
+(doc/plan.rst section 8), which `make sram-power-check` confirmed after the
+run. Antenna is not applicable because the kit's LEF has no antenna rules.
 
 ## Status
-
-The design is **signed off** by run R09: the whole `signoff run` on the
-layout rebuilt from a fresh clone of commit 1def96e ended in SIGNOFF PASS
-(28 checks passed, 6 not applicable), and the project's own scripts (scan
-flush, reset check, clock report, shares) passed on the same database.
-`signoff/pending` is empty. Run R10 then ran `make signoff` from a fresh
-clone of commit 8ca44d6: it rebuilt the same layout byte for byte, the own
-scripts passed, and the whole sign-off ended in SIGNOFF PASS with the record
-check equal to R09's figures ([runs/r10_make_signoff.rst](runs/r10_make_signoff.rst)).
-Later commits change only documents. The scripted ECO stage (`make eco`) was
-not needed.
 
 Closed:
 
 - Full-size RTL, testbench with 12 runs, Murphi models of the lock protocol,
-  synthesis, scan, clock tree, routing and GDS on the frozen outline.
+  synthesis, scan, clock tree, routing and GDS on the frozen outline, which
+  the locked limits now hold as a goal.
 - Every target of the table above, in both modes at SS, TT and FF.
-- The clock trunk within the plan's 130 ps to the tap inputs, since the
-  clock root now stands beside the clock pin (R09).
+- The SRAM power basis of the plan, measured by `make sram-rates` and applied
+  by the configuration (R11, confirmed in R12 and R13).
+- Planted faults: the hazards of the design reviews and a bad input of each
+  own check, all caught in sign-off's faults check
+  ([doc/design_review.rst](doc/design_review.rst)).
+- The testbench draws the same random stimulus in the simulator and in
+  sign-off's build ([tb/README.rst](tb/README.rst), section 7).
 - Hand-off views by `make views`: GDS, abstract LEF, netlists, Liberty and
-  SPEF at SS, TT and FF (one corner a session), pin list, clock report and
-  an SDC for each mode and corner with every value resolved, read back from a
-  copy of the views alone ([doc/integration.rst](doc/integration.rst)). The
-  delivered SDC gives the flow's worst setup and hold slack in every mode and
-  corner, and the timing models are compared with flat timing at SS and FF.
-  Built from the R09 layout, check passed, and `make views-check-bad` fails
-  on its three bad copies.
-- CI (`make ci`) passed on commits 1def96e and 15e9432 in fresh clones with
-  an empty environment, in 14 to 15 minutes at 4 threads.
+  SPEF at SS, TT and FF, a resolved SDC for each mode and corner that loads
+  with the views alone, pin list, clock report and the models against flat
+  timing, each read back from a clean folder
+  ([doc/integration.rst](doc/integration.rst)).
+- CI (`make ci`) passed on commit a218404 in a fresh clone with an empty
+  environment, in 10 minutes at 4 threads.
 
 Open and known weaknesses:
 
@@ -81,21 +95,27 @@ Open and known weaknesses:
   interface leaves unbounded, so no bench check can catch it
   ([tb/README.rst](tb/README.rst)).
 - The fake RAMs have typical-only timing views and no layout. Paths through
-  them, their power and IR drop are estimates, and drc and lvs take them as
-  their LEF pins. The drc deck runs on the windows that the command draws
-  (114 of 570 in R09).
-- The timing models of the views give clock-to-output at nominal delay, 5%
-  short of flat timing late and 5% long early, so the top must derate the
-  model's cell delays as its own. Their input arcs miss the driver's delay
-  into long port nets inside the block, up to 31 ps of setup at SS
-  ([doc/integration.rst](doc/integration.rst), section 8).
+  them, their power and the IR drop are estimates, and drc and lvs take them
+  as their LEF pins. The drc deck runs on the windows that the command draws
+  (114 of 570 in R13).
+- The timing models give clock-to-output at nominal delay, 5% off flat
+  timing, and their input arcs leave out the driver's load on long port nets
+  inside the block, up to 31 ps of setup at SS (doc/integration.rst,
+  section 8).
+- Two planted faults are caught narrowly: the counter-queue one by the
+  block's own assertion rather than a bench check, and the overtaking one by
+  two completions over the limit (doc/design_review.rst, section 3).
+- LNK spills and refills free IDs once each per two atomics in distinct-line
+  traffic, where the plan expected it idle. This costs power alone.
+- A register that reloads in every cycle after reset could lose its reset
+  without the reset check noticing; only registers that hold their value are
+  clearly caught (found by reasoning, not by a run).
 - The trunk is routed at the least width with double spacing, not at double
   width. The kit allows no width between 0.032 and 0.16 um on M6 and M7, and
   0.16 um wires left a RECTONLY marker where they narrow into a pin.
-- The locked limits do not yet hold the frozen outline (298.944 x 186.840 um).
-- The port audit of the sign-off command takes most of a whole run (178 of
-  181 minutes in R08 on a loaded machine, 80 of 84 in R10 on an idle one).
-  The configuration's patience is 5 to leave it room.
+- The port audit of the sign-off command takes most of a whole run
+  (83 of 94 minutes in R13). The configuration's patience is 5 to leave
+  it room.
 
 ## Building and testing
 
@@ -107,8 +127,10 @@ the placed DEF, and the floorplan and scan check with its failing bad case.
 own checks and their bad cases, which must fail, and then the whole sign-off.
 The sign-off's faults check plants a fault for each own check in a copy of
 the project and its build, as listed at the end of `signoff/amo_proxy.toml`.
-`make views` writes the hand-off views. `make model` runs the Murphi models of
-the lock protocol (outside CI).
+`make views` writes the hand-off views. `make release` does what `make
+signoff` does, writes and checks the views, and runs the sign-off under the
+release bars. `make model` runs the Murphi models of the lock protocol
+(outside CI).
 
 | Target | Result |
 | --- | --- |
@@ -139,6 +161,7 @@ in [tools/README.rst](tools/README.rst).
 | [doc/interface.rst](doc/interface.rst) | ports, packet formats, registers, ordering rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for the port integrator |
+| [doc/release.rst](doc/release.rst) | release 1.0: contents, rebuilding, sign-off, known weaknesses |
 | [runs/README.rst](runs/README.rst) | run table and run records |
 | [model/README.rst](model/README.rst) | Murphi models and their findings |
 | [tb/README.rst](tb/README.rst) | testbench runs |
