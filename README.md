@@ -25,7 +25,9 @@ faults 14 of 14). `signoff/pending` is empty. Later commits change only
 documents and run records. What 1.0 holds, how to rebuild it and its known
 weaknesses are in [doc/release.rst](doc/release.rst), and the run records are
 [runs/r13_release.rst](runs/r13_release.rst) and
-[runs/r12_make_signoff.rst](runs/r12_make_signoff.rst).
+[runs/r12_make_signoff.rst](runs/r12_make_signoff.rst). No sign-off item is
+open at 1.0. The known weaknesses, none of them a failed check, are listed
+under Status below.
 
 ## Targets and results
 
