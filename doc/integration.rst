@@ -183,13 +183,13 @@ SRAM clock pins (16)           212.6 to 235.5        129.5 to 144.8
 =============================  ====================  ====================
 
 The clock report also gives the skew of each flop group (each clock gate's
-branch and the west, centre and east regions, at most 32.4 ps at SS) and,
-for each SRAM, the mean arrival at the flops that exchange data with it and
-the SRAM clock's offset against them. The SRAM clocks are 48.7 to 56.7 ps
-early at SS and 20.8 to 31.8 ps early at FF. The plan sets the offset at 50 ps, which balances the setup
-budgets into and out of the SRAMs and gives hold margin into them
-(*amo_proxy: Block Implementation Plan*, section 4.2). These offsets rest on
-the typical-only SRAM views, so they are estimates.
+branch and the west, centre and east regions, at most 32.4 ps at SS) and, for
+each SRAM, the mean arrival at the flops that exchange data with it and the
+SRAM clock's offset against them. The SRAM clocks are 48.7 to 56.7 ps early at
+SS and 20.8 to 31.8 ps early at FF. The plan sets the offset at 50 ps, which
+balances the setup budgets into and out of the SRAMs and gives hold margin into
+them (*amo_proxy: Block Implementation Plan*, section 4.2). These offsets rest
+on the typical-only SRAM views, so they are estimates.
 
 The timing models carry the insertion in every arc, and give it as the clock
 tree path of ``clk``, which is 188.7 to 275.9 ps at SS, 152.5 to 223.2 ps at TT
