@@ -14,6 +14,9 @@ SYNTHESIZE = set -o pipefail; \
 # testbench: every line of tb/runs.txt is one run, which must end in BENCH PASS
 SIMULATE_BENCH = tools/run_bench.sh $(BUILD)/bench $(THREADS)
 
+# the same in the source copy $(1), with the work folder $(2)
+SIMULATE_BENCH_AT = cd $(1) && $(CURDIR)/tools/run_bench.sh $(abspath $(2)) $(THREADS)
+
 # equivalence: the netlist at global placement against the RTL
 PROVE_EQUAL = tools/prove_equal.sh \
 	$(PNR)/3_place.v $(SYN) $(BUILD)/eqcheck $(THREADS)
