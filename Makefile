@@ -27,6 +27,9 @@ include tools/tools.mk
 # own checks: scan flush, reset, clock report, shares
 include scripts/checks.mk
 
+# release 1.1: the functional ECO on the 1.0 database
+include eco/eco.mk
+
 .PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
         check-floorplan check-floorplan-bad early signoff release views views-check-bad model clean FORCE
 
