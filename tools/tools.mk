@@ -11,6 +11,11 @@ SYNTHESIZE = set -o pipefail; \
 	SYN=$(abspath $(SYN)) THREADS=$(THREADS) LOCKS=$(LOCKS) \
 	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYN)/synth.log
 
+# the same in the source copy $(1), into the folder $(2)
+SYNTHESIZE_AT = set -o pipefail; mkdir -p $(2); cd $(1) && \
+	SYN=$(abspath $(2)) THREADS=$(THREADS) LOCKS=$(LOCKS) \
+	$(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl 2>&1 | tee $(abspath $(2))/synth.log
+
 # testbench: every line of tb/runs.txt is one run, which must end in BENCH PASS
 SIMULATE_BENCH = tools/run_bench.sh $(BUILD)/bench $(THREADS)
 
@@ -25,6 +30,12 @@ PROVE_EQUAL = tools/prove_equal.sh \
 RUN_LAYOUT = set -o pipefail; \
 	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) \
 	$(LAYOUT_TOOL) -exit flow/$(1).tcl 2>&1 | tee $(PNR)/$(1).log
+
+# the functional ECO on the 1.0 database, into $(ECO_PNR)
+RUN_ECO_LAYOUT = set -o pipefail; \
+	FLOW_BUILD=$(abspath $(ECO_PNR)) FLOW_THREADS=$(THREADS) \
+	ECO_PATCH=$(abspath $(ECO))/patch.tcl ECO_PARASITICS=$(abspath $(ECO_START))/parasitics \
+	$(LAYOUT_TOOL) -exit flow/eco_functional.tcl 2>&1 | tee $(ECO_PNR)/eco.log
 
 # a check script on the placed database
 RUN_LAYOUT_CHECK = set -o pipefail; \
