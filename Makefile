@@ -126,8 +126,11 @@ $(PNR)/7_eco.odb: $(STAMPS)/eco.sum
 equivalence: $(PNR)/3_place.odb
 	$(PROVE_EQUAL)
 
-check-floorplan: $(call stage_input,$(PNR)/3_place.odb)
-	$(call RUN_LAYOUT_CHECK,scripts/check_floorplan.tcl)
+# FLOORPLAN_STAGE names a later database to check, such as the ECO's.
+FLOORPLAN_STAGE ?= 3_place
+
+check-floorplan: $(call stage_input,$(PNR)/$(FLOORPLAN_STAGE).odb)
+	export FLOORPLAN_STAGE=$(FLOORPLAN_STAGE); $(call RUN_LAYOUT_CHECK,scripts/check_floorplan.tcl)
 
 check-floorplan-bad: $(call stage_input,$(PNR)/3_place.odb)
 	scripts/check_floorplan_bad_case.sh THREADS=$(THREADS)

@@ -6,7 +6,7 @@ ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-sources eco-sim
+.PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -29,3 +29,78 @@ $(ECO_SRC)/rtl/rtl.f: $(STAMPS)/eco_sources.sum
 
 eco-sim: $(ECO_SRC)/rtl/rtl.f
 	$(call SIMULATE_BENCH_AT,$(ECO_SRC),$(ECO)/bench)
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# -----------------------------------------------------------------------------
+
+ECO_SYN := $(ECO)/synth
+
+eco-synth: $(ECO_SYN)/$(TOP).v
+
+$(ECO_SYN)/$(TOP).v: $(ECO_SRC)/rtl/rtl.f tools/synth.tcl
+	$(call SYNTHESIZE_AT,$(ECO_SRC),$(ECO_SYN))
+
+# -----------------------------------------------------------------------------
+# Netlist patch
+# -----------------------------------------------------------------------------
+
+ECO_PNR     := $(ECO)/pnr
+ECO_START   := $(ECO)/signoff_1_0
+ECO_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,\
+                 $(ECO_LIBRARY)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ECO_LIBRARY)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                 $(ECO_LIBRARY)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ECO_LIBRARY)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                 $(ECO_LIBRARY)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+               $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(ECO_LIBRARY)/$(macro).lib)
+
+eco-patch: $(ECO)/patch.tcl
+
+$(STAMPS)/eco_patch.sum: $(PNR)/6_final.odb $(ECO_SYN)/$(TOP).v FORCE
+	@scripts/stamp $@ $(PNR)/6_final.v $(ECO_SYN)/$(TOP).v eco/registers.txt scripts/eco_netlist.py
+
+$(ECO)/patch.tcl: $(STAMPS)/eco_patch.sum
+	$(PYTHON) scripts/eco_netlist.py --routed $(PNR)/6_final.v --new $(ECO_SYN)/$(TOP).v --resubstitute \
+	  --registers eco/registers.txt --liberty $(ECO_LIBERTY) --tcl $@.new --report $(ECO)/patch.txt
+	mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The ECO times the 1.0 database with the sign-off command's own extraction.
+$(ECO_START)/parasitics/SS.spef: $(PNR)/6_final.odb
+	rm -rf $(ECO_START)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only parasitics --out $(ECO_START) \
+	  > $(ECO)/signoff_1_0.log 2>&1 || { tail -n 5 $(ECO)/signoff_1_0.log; exit 1; }
+	test -s $(ECO_START)/parasitics/SS.spef -a -s $(ECO_START)/parasitics/FF.spef
+
+eco-layout: $(ECO_PNR)/7_eco.odb
+
+$(STAMPS)/eco_layout.sum: $(ECO)/patch.tcl $(ECO_START)/parasitics/SS.spef FORCE
+	@scripts/stamp $@ $(ECO)/patch.tcl $(PNR)/6_final.odb \
+	  $(ECO_START)/parasitics/SS.spef $(ECO_START)/parasitics/FF.spef \
+	  $(FLOW_COMMON) flow/eco_functional.tcl flow/eco_edits.tcl scripts/layout_picture.tcl
+
+$(ECO_PNR)/7_eco.odb: $(STAMPS)/eco_layout.sum
+	mkdir -p $(ECO_PNR)
+	cp $(PNR)/6_final.odb $(ECO_PNR)/1_0_final.odb
+	$(RUN_ECO_LAYOUT)
+
+# -----------------------------------------------------------------------------
+# Own checks on the ECO database
+# -----------------------------------------------------------------------------
+
+# The scan flush, the reset check on the patched RTL and on the ECO netlist,
+# the clock report, the shares and the floorplan check, as for 1.0.
+ECO_CHECK_VARS = PNR=$(ECO_PNR) CHECKS=$(ECO)/checks CHECK_NETLIST=$(ECO_PNR)/7_eco.v \
+                 CLOCK_STAGE=7_eco SHARES_STAGE=7_eco FLOORPLAN_STAGE=7_eco \
+                 RESET_RTL=$(abspath $(ECO))/rtl.f AS_BUILT=1
+
+$(ECO)/rtl.f: $(ECO_SRC)/rtl/rtl.f
+	sed 's#^#$(abspath $(ECO_SRC))/#' $< > $@
+
+eco-checks: $(ECO_PNR)/7_eco.odb $(ECO)/rtl.f
+	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)

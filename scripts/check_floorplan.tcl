@@ -3,6 +3,9 @@
 # =============================================================================
 
 set input_db 3_place
+if {[info exists ::env(FLOORPLAN_STAGE)]} {
+  set input_db $::env(FLOORPLAN_STAGE)
+}
 source flow/setup.tcl
 source flow/lib/common.tcl
 source flow/scan.tcl

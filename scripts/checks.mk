@@ -15,6 +15,9 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(PNR)/6_final.v) $(PNR)/3_place.v)
 CLOCK_STAGE   ?= 6_final
 SHARES_STAGE  ?= 6_final
 
+# the RTL of the reset check, as a file list
+RESET_RTL ?= rtl/rtl.f
+
 # A layout check waits for the database that it reads, so that make builds it
 # first. AS_BUILT=1 drops that wait and checks the build as it stands: a copy
 # of the build can lack stamps or intermediate databases, and make would then
@@ -97,7 +100,7 @@ reset-check:
 	mkdir -p $(RESET)/rtl
 	printf '%s\n' $(wildcard models/*.sv) tests/reset/reset_check_tb.sv > $(RESET)/rtl/bench.f
 	set -o pipefail; \
-	$(call SIMULATE_CHECK,rtl/rtl.f $(RESET)/rtl/bench.f,reset_check_tb) 2>&1 | tee $(RESET)/rtl/reset_check.log
+	$(call SIMULATE_CHECK,$(RESET_RTL) $(RESET)/rtl/bench.f,reset_check_tb) 2>&1 | tee $(RESET)/rtl/reset_check.log
 	grep -q '^reset check: .* PASS$$' $(RESET)/rtl/reset_check.log
 
 reset-check-netlist: $(call stage_input,$(CHECK_NETLIST:.v=.odb)) $(CELL_MODELS)/cells.f
