@@ -274,6 +274,10 @@ An atomic with status SC returns the original value of its operand,
 zero-extended from 8N bits. A ConfigRead with status SC returns the register
 in bits 191:128. Every other completion carries zero data.
 
+An atomic completes with CA when its read response reports an error (section
+4.2) or when windows hold its address but none permits its kind (section 4.1,
+row 3). Both are counted in bits 31:16 of ``COUNT``, as UR is (section 6).
+
 Completions may leave in any order. The requester and tag identify them.
 
 4. Atomic operations
@@ -282,16 +286,71 @@ Completions may leave in any order. The requester and tag identify them.
 4.1 Decoding
 ------------
 
-A request is decoded in arrival order. An atomic completes with UR, without
-any host access, when any of these holds:
+A request is decoded in arrival order. A window holds an address when it is
+enabled and ``WIN_BASE`` ≤ address bits 47:0 ≤ ``WIN_LIMIT``. An atomic takes
+the outcome of the first row below whose condition holds.
 
-- the kind is reserved,
-- FetchAdd or Swap has a size other than 4 or 8 bytes, or CompareSwap a size
-  other than 4, 8 or 16 bytes,
-- the address is not a multiple of the size,
-- address bits 63:48 are not all zero,
-- no enabled window has ``WIN_BASE`` ≤ address ≤ ``WIN_LIMIT`` and permits
-  the kind.
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Condition
+     - Outcome
+   * - 1
+     - The kind is reserved, FetchAdd or Swap has a size other than 4 or 8
+       bytes, CompareSwap has a size other than 4, 8 or 16 bytes, the
+       address is not a multiple of the size, or address bits 63:48 are not
+       all zero
+     - UR
+   * - 2
+     - A window that holds the address permits the kind
+     - executed (section 4.2)
+   * - 3
+     - One or more windows hold the address, and none of them permits the
+       kind
+     - CA
+   * - 4
+     - No window holds the address
+     - UR
+
+An atomic refused under row 1, 3 or 4 takes no lock slot and makes no host
+access. It completes once, with zero data, and is counted in bits 31:16 of
+``COUNT`` of its requester. Refusals with CA and with UR differ only in their
+status.
+
+Windows may overlap. Where several windows hold the address, one that
+permits the kind is enough, whatever the others permit. A disabled window
+holds no address, whatever its other fields. A window whose ``WIN_LIMIT``
+lies below its ``WIN_BASE`` holds no address.
+
+In the example below, window 1 is enabled from 0x1000 to 0x1FFF with FetchAdd
+permitted and window 2 from 0x1800 to 0x27FF with Swap permitted. Window 3
+permits every kind from 0x4000 to 0x4FFF but is disabled. Window 4 is enabled
+and permits every kind, with ``WIN_BASE`` 0x6000 and ``WIN_LIMIT`` 0x5000. No
+other window is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Atomic, 8 bytes
+     - Row
+     - Outcome
+   * - FetchAdd or Swap at 0x1800
+     - 2
+     - executed
+   * - CompareSwap at 0x1800, FetchAdd at 0x2000
+     - 3
+     - CA
+   * - FetchAdd at 0x2004
+     - 1
+     - UR
+   * - any kind at 0x3000, 0x4000 or 0x5800
+     - 4
+     - UR
+
+The order changed in release 1.1, which added row 3. In release 1.0 every
+atomic that no window permitted, whether a window held its address or not,
+completed with UR.
 
 4.2 Execution
 -------------
@@ -445,9 +504,10 @@ ignored on write and read as zero.
 A lowered ``LOCK_LIMIT`` takes no slot away: slots in use above the limit are
 released as usual, and no new allocation happens while the slots in use reach
 the limit. Every packet that is not a configuration packet is counted in
-``COUNT`` of its requester, a reserved kind included. Configuration packets
-make no counter update. A completion is counted once it enters the block's
-completion FIFO.
+``COUNT`` of its requester, a reserved kind included. An atomic refused at
+decoding is counted in bits 31:16, with CA under row 3 of section 4.1 as with
+UR. Configuration packets make no counter update. A completion is counted once
+it enters the block's completion FIFO.
 
 7. Reset
 ========
