@@ -1,0 +1,114 @@
+============================
+amo_proxy: Release 1.1 ECO
+============================
+
+Release 1.1 is release 1.0 with one functional change: an atomic whose
+address enabled windows hold, but none of them with its kind permitted,
+completes with completer abort (CA) instead of UR (*amo_proxy: Interface and
+Register Specification*, section 4.1). The 1.0 sources stay as they are. The
+change is kept in this folder as patches, which make applies to a copy of the
+sources.
+
+1. Files
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco.mk``
+     - ``make eco-sources`` copies ``rtl/``, ``tb/``, ``models/`` and
+       ``sdc/`` into ``build/eco/src`` and applies ``rtl.patch`` and then
+       ``tb.patch`` with ``patch -p1``. ``make eco-sim`` runs the bench of
+       ``tb/runs.txt`` there.
+   * - ``rtl.patch``
+     - The RTL change, in ``rtl/amo_ingress.sv`` and ``rtl/amo_pkg.sv``. A
+       second bit beside ``window_ok`` records that an enabled window holds
+       the address, and the decode stage passes a denied atomic to the
+       completion as CA.
+   * - ``tb.patch``
+     - The bench of release 1.1, written from the specification's status
+       order: the reference model gives rows 1 to 4, the random runs must
+       refuse atomics with both UR and CA, and the config run ends with the
+       permission cases (``tb/README.rst``, section 8).
+   * - ``faults/``
+     - The planted faults of the 1.1 sign-off, below.
+
+2. Planted faults
+=================
+
+Each fault is a patch of the patched copy, with the path
+``a/build/eco/src/rtl/amo_ingress.sv``, so it applies with ``patch -p1``
+from the project root once ``make eco-sources`` has made the copy. Its first
+lines say what it plants. The faults are made against the current
+``rtl.patch``. A change of ``rtl.patch`` near the lines that a fault touches
+needs that fault made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Runs that fail
+     - Permission cases that fail
+   * - ``row3_given_ur``
+     - A row-3 refusal completes with UR, as in 1.0.
+     - random seeds 1 and 2, config
+     - every row-3 atomic, the CA atomics of the window changes and the C
+       atomics of the first stream, where the run stops at its limit of 20
+       errors
+   * - ``row4_given_ca``
+     - A row-4 refusal completes with CA. The denial ignores the cover bit.
+     - random seeds 1 and 2, config, errors, reset, counter_fill
+     - every row-4 atomic, the UR atomics of the window changes and the U
+       atomics of the first stream, where the run stops at its limit of 20
+       errors
+   * - ``overlap_deny_wins``
+     - CA when any enabled window that holds the address denies the kind,
+       even when another one permits it.
+     - config
+     - FetchAdd and Swap at 0x1800 and 0x1FFC and FetchAdd at 0x1F00, where
+       windows 1 and 2 overlap, and the S atomics of the overlap stream
+   * - ``disabled_window_covers``
+     - The cover bit ignores the enable bit, so a disabled window turns a
+       row-4 refusal into a row-3 one.
+     - random seeds 1 and 2, config
+     - every kind at 0x4000 and CompareSwap at 0x4FF8 (disabled window 4),
+       Swap at 0x1008 and FetchAdd at 0x1010 with window 1 disabled (window 3
+       disabled over them), and FetchAdd at 0x4008 after window 4 is disabled
+   * - ``row3_before_row1``
+     - Row 3 is taken ahead of the alignment check of row 1, so a misaligned
+       atomic in a denying window completes with CA.
+     - random seeds 1 and 2, config
+     - the misaligned atomics in denying windows (0x1002, 0x1804, 0x1808,
+       0x2004, 0x7004) and the M atomics of both streams. The misaligned
+       FetchAdd at 0x1004, in a window that permits it, still completes with
+       UR.
+
+The config run catches every fault in its permission cases, and
+``+test=permission`` alone catches each of them as well. The random runs
+catch all but ``overlap_deny_wins``, because their windows never overlap.
+The 1.0 part of the config run, before the permission cases, catches
+``row3_given_ur``, ``row4_given_ca`` and ``disabled_window_covers`` (its
+windows 6 and 7 are disabled), but not ``overlap_deny_wins`` or
+``row3_before_row1``. With no fault, all twelve runs pass.
+
+Two more copies of the RTL were tried and are not kept as faults. With the
+cover bit on the decode stage's gated clock (the design review of the 1.1
+ECO, finding 15), six runs fail, and the permission cases fail 14 atomics,
+among them the executed FetchAdd followed at once by one outside every
+window. With the whole of row 1 behind row 3 (``decode_fits`` left out of
+the completion status), five runs fail.
+
+A fault is shown by hand from the project root as follows. ``make
+eco-sources`` alone does not undo a fault, because its stamp follows the
+sources and the patches but not the copy, so the fault is reversed with
+``patch -R``.
+
+.. code-block:: sh
+
+   make eco-sources THREADS=4
+   patch -p1 < eco/faults/row3_given_ur.patch
+   (cd build/eco/src && ../../../tools/run_bench.sh "$PWD/../fault" 4)
+   patch -p1 -R < eco/faults/row3_given_ur.patch
