@@ -31,7 +31,7 @@ include scripts/checks.mk
 include eco/eco.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
-        check-floorplan check-floorplan-bad early signoff release views views-check-bad model clean FORCE
+        check-floorplan check-floorplan-bad early signoff signoff-1.0 release views views-check-bad model clean FORCE
 
 all: final
 
@@ -157,13 +157,18 @@ define SIGNOFF_RUN
 	exit $$failed
 endef
 
-signoff: final
+# Both configurations: 1.0 from its sources, then 1.1 from the 1.0 database
+# and the patches in eco/. With make -j2 the two sign-off runs go side by side.
+signoff: signoff-1.0 eco-signoff
+
+signoff-1.0: final
 	$(call SIGNOFF_RUN,,$(SIGNOFF_FLAGS))
 
-# The release also writes the hand-off views with their check, and applies
-# the release bars, under which nothing may be open.
-release: final
-	$(call SIGNOFF_RUN,$(MAKE) views views-check-bad || failed=1;,--release)
+# The release of 1.1 checks that the 1.0 layout rebuilt unchanged, writes the
+# hand-off views of the ECO database with their check, and applies the
+# release bars to the ECO's sign-off, under which nothing may be open.
+release: eco-layout
+	$(call ECO_SIGNOFF_RUN,$(MAKE) views views-check-bad || failed=1;,--release)
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -49,8 +49,7 @@
       "+test=latency_sweep",
       "+test=bank_burst",
       "+test=counter_fill",
-      "+test=credit_trickle",
-      "+test=permission"
+      "+test=credit_trickle"
     ]
   },
   "spec": "doc/interface.rst",

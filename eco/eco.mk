@@ -6,7 +6,7 @@ ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks
+.PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks eco-base-check eco-signoff
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -104,3 +104,28 @@ $(ECO)/rtl.f: $(ECO_SRC)/rtl/rtl.f
 
 eco-checks: $(ECO_PNR)/7_eco.odb $(ECO)/rtl.f
 	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)
+
+# The 1.0 layout, rebuilt from its sources, must equal release 1.0's.
+eco-base-check: $(PNR)/6_final.odb
+	grep -v '^#' eco/release_1_0.sha256 | sha256sum -c -
+
+# -----------------------------------------------------------------------------
+# Sign-off of the ECO
+# -----------------------------------------------------------------------------
+
+# The own checks, the sign-off command on the ECO's configuration, and the
+# SRAM power check on its power run. The SRAM rates are the workload's, which
+# the change leaves as they were.
+define ECO_SIGNOFF_RUN
+	failed=0; \
+	$(MAKE) eco-base-check || failed=1; \
+	$(MAKE) -k eco-checks || failed=1; \
+	$(1) \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(2) || failed=1; \
+	$(MAKE) sram-power-check POWER_REPORT=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \
+	  POWER_CONFIG=signoff/$(TOP)_eco.toml || failed=1; \
+	exit $$failed
+endef
+
+eco-signoff: eco-layout
+	$(call ECO_SIGNOFF_RUN,,$(SIGNOFF_FLAGS))

@@ -147,3 +147,28 @@ write_def     $build/7_eco.def
 write_verilog $build/7_eco.v
 write_merged_gds $build/7_eco
 report_extracted_timing $build/7_eco
+
+# Every net that took a new load, with the worst setup slack through its
+# driver before the change (sign-off parasitics) and after it (extracted).
+set loads [open $build/7_eco_loads.txt w]
+set short 0
+dict for {name before} $::eco_taken {
+  set net [[ord::get_db_block] findNet $name]
+  set after [eco_driver_slack $net]
+  if {$after < 0} {
+    incr short
+  }
+  puts $loads [format "%-44s %8.1f %8.1f" $name $before $after]
+}
+puts $loads "nets [dict size $::eco_taken], short of time $short"
+close $loads
+if {$short > 0} {
+  error "eco: $short nets that took a new load miss setup"
+}
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+exec env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=7_eco \
+  openroad -no_init -no_splash -exit scripts/eco_picture.tcl >@ stdout 2>@ stderr

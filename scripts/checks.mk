@@ -180,6 +180,7 @@ shares-bad: $(call stage_input,$(PNR)/3_place.odb)
 # sign-off power run.
 RATES        := $(CHECKS)/power
 POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_CONFIG ?= signoff/$(TOP).toml
 
 $(RATES)/rates.csv: $(RTL_FILES) $(MODEL_FILES) tb/amo_ref.sv tb/amo_proxy_tb.sv \
                     tests/power/sram_rate.sv scripts/sram_power.py
@@ -203,7 +204,7 @@ sram-power: $(RATES)/rates.csv
 # after a sign-off run: every SRAM counts at least its basis figure
 sram-power-check: $(RATES)/rates.csv
 	set -o pipefail; \
-	$(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) signoff/$(TOP).toml | tee $(RATES)/check.log
+	$(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(POWER_CONFIG) | tee $(RATES)/check.log
 
 # A copy of the configuration adds nothing to the SRAMs' own power.
 sram-power-bad: $(RATES)/rates.csv
