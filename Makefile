@@ -172,6 +172,8 @@ VIEW_COPY    := $(VIEW_CHECK)/views
 VIEW_THREADS := $(shell t=$$(( $(THREADS) / 3 )); echo $$(( t < 1 ? 1 : t > 4 ? 4 : t )))
 VIEW_FILES   := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
                 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP)_pins.csv
+VIEW_RAW     := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).raw.lib $(VIEWS)/$(TOP)_$(corner).port_nets.csv)
+MODEL_DERATE := 0.95 1.05
 VIEW_SDCS    := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 DELIVERED    := $(VIEW_FILES) $(VIEW_SDCS) $(VIEWS)/$(TOP).gds $(VIEWS)/clock_report.txt
 
@@ -179,9 +181,12 @@ views: $(VIEWS)/check.txt
 
 # One session for each corner, side by side, with a third of the threads
 # each. The SS session also writes the abstract, the netlists and the pin
-# list. The clock report runs first.
-$(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
-	rm -f $(VIEW_FILES)
+# list. The clock report runs first. Each session writes the layout tool's
+# timing model and the port nets' delays, and scripts/model_ports.py
+# writes the delivered model from the two.
+$(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl scripts/model_ports.py \
+                 sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
+	rm -f $(VIEW_FILES) $(VIEW_RAW)
 	$(call RUN_VIEWS,SS,1) > $(VIEWS)/views_SS.log 2>&1 & ss=$$!; \
 	$(call RUN_VIEWS,TT,0) > $(VIEWS)/views_TT.log 2>&1 & tt=$$!; \
 	$(call RUN_VIEWS,FF,0) > $(VIEWS)/views_FF.log 2>&1 & ff=$$!; \
@@ -191,6 +196,11 @@ $(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl sdc/
 	if [ $$status -ne 0 ]; then \
 	  tail -n 5 $(VIEWS)/views_*.log; rm -f $(VIEW_FILES); exit 1; \
 	fi
+	for corner in SS TT FF; do \
+	  $(PYTHON) scripts/model_ports.py $(VIEWS)/$(TOP)_$$corner.raw.lib \
+	    $(VIEWS)/$(TOP)_$$corner.port_nets.csv --derate $(MODEL_DERATE) \
+	    -o $(VIEWS)/$(TOP)_$$corner.lib || { rm -f $(VIEW_FILES); exit 1; }; \
+	done
 
 # The SDC of each mode and corner (amo_proxy_func_SS.sdc) is the flow's,
 # read on the final database as sign-off reads it and written out with every
@@ -211,9 +221,10 @@ $(VIEWS)/clock_report.txt: $(PNR)/6_final.odb
 
 # Every view is read back from a copy in a folder of its own, with the kit's
 # libraries alone. Each SDC is then timed at its corner, after the flow's own
-# SDC in a session of the same kind, and the worst slacks must agree. The
-# timing models are set beside that flat timing at SS and FF, and the fast
-# model must have the fast clock-to-output.
+# SDC in a session of the same kind, and the worst slacks must agree. Each
+# model is then timed in a wrapper with that SDC and its derate, as the top
+# reads it, and set beside the flat timing at SS, TT and FF. The fast model
+# must have the fast clock-to-output.
 $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	cmp $(PNR)/6_final.gds $(VIEWS)/$(TOP).gds
 	rm -rf $(VIEW_CHECK)
@@ -230,18 +241,43 @@ $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	      || { tail -n 5 $$log; exit 1; }; \
 	    VIEWS_SDC=$(TOP)_$${mode}_$$corner.sdc \
 	      $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) 2>&1 | tee -a $@.new || exit 1; \
+	    log=$(VIEW_CHECK)/model_$${mode}_$$corner.log; \
+	    VIEWS_SDC=$(TOP)_$${mode}_$$corner.sdc VIEWS_MODEL=$(TOP)_$$corner.lib VIEWS_MODEL_DERATE="$(MODEL_DERATE)" \
+	      $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) > $$log 2>&1 \
+	      || { tail -n 5 $$log; exit 1; }; \
 	  done; \
 	done
 	set -o pipefail; $(PYTHON) scripts/view_arcs.py $(foreach corner,FF TT SS,$(VIEWS)/$(TOP)_$(corner).lib) \
-	  --flat $(VIEW_CHECK) --compare SS FF | tee $(VIEWS)/$(TOP)_arcs.txt | tee -a $@.new
+	  --timing $(VIEW_CHECK) --compare SS TT FF | tee $(VIEWS)/$(TOP)_arcs.txt | tee -a $@.new
 	mv $@.new $@
 
-# Three bad copies must fail: the SS functional SDC with a source of the
+# Five bad copies must fail: the SS functional SDC with a source of the
 # sign-off helper, which exists on this machine, the same SDC with its first
-# -min input delay at 0 in place of the resolved arrival, and flat timing
-# without the host ports for the model comparison.
+# -min input delay at 0 in place of the resolved arrival, flat timing without
+# the host ports for the model comparison, the layout tool's own SS model
+# without the port corrections, and the delivered SS model with the late
+# clock-to-output of one port 3 ps shorter at the top. That port is the most
+# optimistic of the host outputs in the check.
 VIEW_BAD := $(BUILD)/views_check_bad
 BAD_SDC  := $(TOP)_func_SS.sdc
+
+# model $(2) timed at SS in folder $(1) as the check times the delivered one,
+# where the comparison must fail
+define bad_model
+	mkdir -p $(1)/views
+	cp $(VIEW_COPY)/$(TOP)_pins.csv $(VIEW_COPY)/$(TOP)_func_SS.sdc $(VIEW_COPY)/$(TOP)_shift_SS.sdc $(1)/views
+	cp $(2) $(1)/views/$(TOP)_SS.lib
+	cp $(VIEW_CHECK)/flat_func_SS.csv $(VIEW_CHECK)/flat_shift_SS.csv $(1)
+	for mode in func shift; do \
+	  VIEWS_CORNER=SS VIEWS_MODE=$$mode VIEWS_RESULTS=$(abspath $(1)) VIEWS_SDC=$(TOP)_$${mode}_SS.sdc \
+	  VIEWS_MODEL=$(TOP)_SS.lib VIEWS_MODEL_DERATE="$(MODEL_DERATE)" \
+	    $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(1)/views) > $(1)/model_$$mode.log 2>&1 \
+	    || { tail -n 5 $(1)/model_$$mode.log; exit 1; }; \
+	done
+	if $(PYTHON) scripts/view_arcs.py $(1)/views/$(TOP)_SS.lib --timing $(1) --compare SS > $(1)/arcs.txt 2>&1; then \
+	  echo "views-check-bad: the comparison of $(notdir $(2)) passed"; exit 1; \
+	fi
+endef
 
 views-check-bad: $(VIEWS)/check.txt
 	rm -rf $(VIEW_BAD)
@@ -262,13 +298,24 @@ views-check-bad: $(VIEWS)/check.txt
 	grep '^load $(BAD_SDC) .* FAIL$$' $(VIEW_BAD)/sourced.log
 	grep '^hold slack func SS .* FAIL$$' $(VIEW_BAD)/unresolved.log
 	grep -v '^host_' $(VIEW_CHECK)/flat_func_SS.csv > $(VIEW_BAD)/flat_func_SS.csv
-	cp $(VIEW_CHECK)/flat_shift_SS.csv $(VIEW_BAD)
-	if $(PYTHON) scripts/view_arcs.py $(VIEWS)/$(TOP)_SS.lib --flat $(VIEW_BAD) --compare SS \
+	cp $(VIEW_CHECK)/flat_shift_SS.csv $(VIEW_CHECK)/model_func_SS.csv $(VIEW_CHECK)/model_shift_SS.csv $(VIEW_BAD)
+	if $(PYTHON) scripts/view_arcs.py $(VIEWS)/$(TOP)_SS.lib --timing $(VIEW_BAD) --compare SS \
 	    > $(VIEW_BAD)/arcs.txt 2>&1; then \
 	  echo "views-check-bad: the comparison without host ports passed"; exit 1; \
 	fi
 	grep '^host_\* in .* FAIL$$' $(VIEW_BAD)/arcs.txt
-	@echo "views-check-bad: the three bad copies failed, as they must"
+	$(call bad_model,$(VIEW_BAD)/raw,$(VIEWS)/$(TOP)_SS.raw.lib)
+	grep -e '^host_\* in .*hold .* FAIL$$' -e '^rst_n .* FAIL$$' $(VIEW_BAD)/raw/arcs.txt
+	port=$$(awk '/at SS/ { found = 1 } found && /^host_\* out +clock to output, late/ { print $$(NF - 1); exit }' \
+	  $(VIEWS)/$(TOP)_arcs.txt); \
+	test -n "$$port" || exit 1; \
+	shorter=$$(awk 'BEGIN { printf "%.3f", -3 / $(word 2,$(MODEL_DERATE)) }'); \
+	{ cat $(VIEWS)/$(TOP)_SS.port_nets.csv; echo "$$port,late,$$shorter,$$shorter"; } > $(VIEW_BAD)/skewed.csv; \
+	$(PYTHON) scripts/model_ports.py $(VIEWS)/$(TOP)_SS.raw.lib $(VIEW_BAD)/skewed.csv \
+	  --derate $(MODEL_DERATE) -o $(VIEW_BAD)/$(TOP)_SS_skewed.lib || exit 1
+	$(call bad_model,$(VIEW_BAD)/skewed,$(VIEW_BAD)/$(TOP)_SS_skewed.lib)
+	grep '^host_\* out  clock to output, late .* FAIL$$' $(VIEW_BAD)/skewed/arcs.txt
+	@echo "views-check-bad: the five bad copies failed, as they must"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -62,11 +62,64 @@ set ::clock_tree_built 1
 read_sdc sdc/amo_proxy_func.sdc
 
 # -----------------------------------------------------------------------------
-# Timing model and slack
+# Timing model
 # -----------------------------------------------------------------------------
 
+# One model serves both modes. The chain inputs need their hold arcs in shift,
+# which the functional SDC's hold exception would leave out, so it is lifted
+# while the model is written.
+set chain_in [get_ports scan_in*]
+unset_path_exceptions -hold -from $chain_in
 write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top \
-  $views/${top}_$corner.lib
+  $views/${top}_$corner.raw.lib
+set_false_path -hold -from $chain_in
+
+# -----------------------------------------------------------------------------
+# Port nets, for the corrections of the model
+# -----------------------------------------------------------------------------
+
+# The top times its driver into the pin's capacitance as a lumped load, which
+# is later than into the block's resistive port net. Every input's hold arcs
+# therefore get back the delay of its port net, nominal and the largest over
+# its loads for each edge, as the model reads it with an ideal edge at the pin.
+set handle [open $views/${top}_$corner.port_nets.csv w]
+puts $handle "port,arc,rise,fall"
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] eq "clk"} {
+    continue
+  }
+  set delays {0 0}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] \
+                  -filter "direction == input"] {
+    foreach wire [get_timing_edges -from $port -to $load] {
+      set delays [lmap delay $delays edge {rise fall} {
+        expr {max($delay, [get_property $wire delay_max_$edge])}
+      }]
+    }
+  }
+  puts $handle [join [list [get_full_name $port] hold {*}[lmap delay $delays {format %.3f $delay}]] ,]
+}
+
+# The bound on rst_n ignores clock latency, while the model's arc counts from
+# the clk pin and credits the early insertion of the synchronizer's clock. The
+# largest such insertion goes back into its setup arc.
+set insertion ""
+foreach end [find_timing_paths -from [get_ports rst_n] -path_delay max \
+               -group_path_count 100 -endpoint_path_count 1] {
+  set arrival [get_property [get_property $end endpoint_clock_pin] arrival_min_rise]
+  if {$insertion eq "" || $arrival > $insertion} {
+    set insertion $arrival
+  }
+}
+if {$insertion eq ""} {
+  error "views: no timed path from rst_n"
+}
+puts $handle [join [list rst_n bound [format %.3f $insertion] [format %.3f $insertion]] ,]
+close $handle
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
 
 set report $views/${top}_$corner.timing.rpt
 report_worst_slack -max -digits 1 > $report

@@ -43,17 +43,111 @@ proc names {objects} {
 # Timing with one SDC at one corner
 # -----------------------------------------------------------------------------
 
+# Slews, required times and arrivals at every port but clk, with the clock
+# uncertainty at 0, so that the required times are those of the arcs alone.
+proc write_port_timing {path} {
+  set_clock_uncertainty -setup 0 [get_clocks clk]
+  set_clock_uncertainty -hold 0 [get_clocks clk]
+
+  set clk [get_ports clk]
+  set handle [open $path w]
+  puts $handle "# period,[get_property [get_clocks clk] period]"
+  set columns {}
+  foreach quantity {slew required arrival} {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        lappend columns ${quantity}_${side}_$edge
+      }
+    }
+  }
+  puts $handle [join [list port direction load_ff {*}$columns] ,]
+  foreach port [get_ports *] {
+    if {$port eq $clk} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set load ""
+    if {$direction eq "output"} {
+      set load [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+    }
+    set row [list [get_full_name $port] $direction $load]
+    foreach column $columns {
+      lappend row [get_property $port $column]
+    }
+    puts $handle [join $row ,]
+  }
+  close $handle
+  puts "port timing: $path"
+}
+
+# A netlist around one instance of the model, with the block's ports, from
+# the pin list
+proc write_wrapper {path} {
+  global views top
+  set handle [open $views/${top}_pins.csv]
+  gets $handle
+  set directions [dict create]
+  set bits [dict create]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] port bus bit width direction
+    dict set directions $bus $direction
+    if {$bit ne ""} {
+      dict lappend bits $bus $bit
+    }
+  }
+  close $handle
+
+  set handle [open $path w]
+  puts $handle "module ${top}_top ([join [dict keys $directions] {, }]);"
+  dict for {bus direction} $directions {
+    set range ""
+    if {[dict exists $bits $bus]} {
+      set indices [lsort -integer [dict get $bits $bus]]
+      set range "\[[lindex $indices end]:[lindex $indices 0]\] "
+    }
+    puts $handle "  $direction $range$bus;"
+  }
+  set connections [lmap bus [dict keys $directions] {string cat . $bus ( $bus )}]
+  puts $handle "  $top block ([join $connections {, }]);"
+  puts $handle "endmodule"
+  close $handle
+}
+
+# The model as the integration notes tell the top to read it: the delivered
+# SDC of the mode and corner, and the model's cell delays derated early and
+# late by VIEWS_MODEL_DERATE, while its checks, which carry the derate
+# already, are not.
+proc model_session {model corner mode sdc results} {
+  global views top
+  read_liberty $views/$model
+  set wrapper $results/${top}_wrapper.v
+  file mkdir $results
+  write_wrapper $wrapper
+  read_verilog $wrapper
+  link_design ${top}_top
+  read_sdc $sdc
+
+  set block [get_cells block]
+  foreach side {early late} derate $::env(VIEWS_MODEL_DERATE) {
+    set_timing_derate -$side $derate -cell_delay $block
+    set_timing_derate -$side 1.0 -cell_check $block
+  }
+  write_port_timing $results/model_${mode}_$corner.csv
+}
+
 # With VIEWS_SDC set, the session times the netlist and parasitics of the
 # views at VIEWS_CORNER with that SDC alone, and writes its slacks into
 # VIEWS_RESULTS. VIEWS_FLOW=1 marks the flow's own SDC, which is read as
 # sign-off reads it. A delivered SDC is compared with the flow's results,
-# which must be there already.
+# which must be there already. With VIEWS_MODEL set as well, the session
+# times that timing model instead of the netlist, as the top reads it.
 if {[info exists ::env(VIEWS_SDC)]} {
   set corner  $::env(VIEWS_CORNER)
   set mode    $::env(VIEWS_MODE)
   set sdc     $::env(VIEWS_SDC)
   set results $::env(VIEWS_RESULTS)
   set flow    [expr {[info exists ::env(VIEWS_FLOW)] && $::env(VIEWS_FLOW)}]
+  set model   [expr {[info exists ::env(VIEWS_MODEL)] ? $::env(VIEWS_MODEL) : ""}]
   set kind    [expr {$flow ? "flow" : "delivered"}]
 
   foreach vt {RVT LVT SLVT} {
@@ -64,6 +158,12 @@ if {[info exists ::env(VIEWS_SDC)]} {
   foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
   }
+
+  if {$model ne ""} {
+    model_session $model $corner $mode $sdc $results
+    finish
+  }
+
   read_verilog $views/$top.v
   link_design $top
   read_spef $views/${top}_$corner.spef
@@ -205,59 +305,10 @@ if {[info exists ::env(VIEWS_SDC)]} {
   puts ""
 
   # ---------------------------------------------------------------------------
-  # Port arcs of flat timing, for the comparison with the timing models
+  # Port timing of the netlist, for the comparison with the timing models
   # ---------------------------------------------------------------------------
 
-  # The clock driver's delay at the clk pin, late in the launch and early in
-  # the capture of a path between registers. The models count from the pin.
-  set pin [lindex [all_registers -edge_triggered -clock_pins] 0]
-  with_output_to_variable report {
-    report_checks -path_delay max -from $pin -to [all_registers -data_pins] \
-      -format full_clock_expanded -digits 4
-  }
-  set driver [regexp -all -inline -line {^\s*[-\d.]+\s+([-\d.]+)\s+\^\s+clk \(in\)$} $report]
-  if {[llength $driver] != 4} {
-    error "check views: no launch and capture at the clk pin in the path from [get_full_name $pin]"
-  }
-  set clk_late  [lindex $driver 1]
-  set clk_early [expr {[lindex $driver 3] - [get_property [get_clocks clk] period]}]
-
-  # Without uncertainty the required times of the inputs are the arcs
-  # themselves, less the period.
-  set_clock_uncertainty -setup 0 [get_clocks clk]
-  set_clock_uncertainty -hold 0 [get_clocks clk]
-
-  set clk [get_ports clk]
-  set handle [open $results/flat_${mode}_$corner.csv w]
-  puts $handle "# period,[get_property [get_clocks clk] period]"
-  puts $handle "# clk_arrival,$clk_early,$clk_late"
-  puts $handle "# clk_slew,[get_property $clk slew_min_rise],[get_property $clk slew_max_rise]"
-  set columns {}
-  foreach quantity {slew required arrival} {
-    foreach edge {rise fall} {
-      foreach side {min max} {
-        lappend columns ${quantity}_${side}_$edge
-      }
-    }
-  }
-  puts $handle [join [list port direction load_ff {*}$columns] ,]
-  foreach port [get_ports *] {
-    if {$port eq $clk} {
-      continue
-    }
-    set direction [get_property $port direction]
-    set load ""
-    if {$direction eq "output"} {
-      set load [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
-    }
-    set row [list [get_full_name $port] $direction $load]
-    foreach column $columns {
-      lappend row [get_property $port $column]
-    }
-    puts $handle [join $row ,]
-  }
-  close $handle
-  puts "flat arcs: $results/flat_${mode}_$corner.csv"
+  write_port_timing $results/flat_${mode}_$corner.csv
   finish
 }
 

@@ -2,8 +2,8 @@
 # =============================================================================
 # view_arcs.py: timing model arcs by corner and against flat timing
 # =============================================================================
-"""Setup, hold and clock-to-output arcs of the block's timing models, by corner and
-against flat timing of the same netlist."""
+"""Setup, hold and clock-to-output arcs of the block's timing models, by corner, and
+the models as the top reads them against flat timing of the same netlist."""
 
 import argparse
 import re
@@ -75,243 +75,108 @@ def summary(found, pattern):
 # Timing models against flat timing
 # -----------------------------------------------------------------------------
 
-# arc: model timing type, early group, and whether the worst is the largest
+# An arc is compared through the slack that it gives at its port, with the
+# clock uncertainty at 0: the model is optimistic by as much as its slack
+# exceeds that of flat timing. Late arcs show in setup slack, early arcs in
+# hold slack, so a clock-to-output too short or a setup requirement too small
+# both give the model more setup slack.
 ARCS = {
-    "setup": ("setup_rising", False, True),
-    "hold": ("hold_rising", False, True),
-    "clock to output, late": ("rising_edge", False, True),
-    "clock to output, early": ("rising_edge", True, False),
+    "setup": "setup",
+    "hold": "hold",
+    "clock to output, late": "setup",
+    "clock to output, early": "hold",
 }
 INPUT_ARCS = ("setup", "hold")
 OUTPUT_ARCS = ("clock to output, late", "clock to output, early")
 
-# Port groups of the comparison: name, pin pattern, direction, the mode of the
-# flat timing and the arcs. The chain inputs are timed against clk in shift
-# alone, and the model, written in func, has no hold arc for them.
+# Port groups: name, pin pattern, direction, mode and arcs. Each port is
+# compared in the mode in which it has its budget.
 PORT_GROUPS = (
     ("req_* in", r"req_.*", "input", "func", INPUT_ARCS),
     ("cpl_* in", r"cpl_.*", "input", "func", INPUT_ARCS),
     ("host_* in", r"host_.*", "input", "func", INPUT_ARCS),
-    ("scan_in", r"scan_in.*", "input", "shift", ("setup",)),
+    ("rst_n", r"rst_n", "input", "func", ("setup",)),
+    ("scan_in", r"scan_in.*", "input", "shift", INPUT_ARCS),
     ("req_* out", r"req_.*", "output", "func", OUTPUT_ARCS),
     ("cpl_* out", r"cpl_.*", "output", "func", OUTPUT_ARCS),
     ("host_* out", r"host_.*", "output", "func", OUTPUT_ARCS),
-    ("scan_out", r"scan_out.*", "output", "func", OUTPUT_ARCS),
+    ("scan_out", r"scan_out.*", "output", "shift", OUTPUT_ARCS),
 )
 NOT_COMPARED = (
-    "scan_in hold: the func SDC has no hold check from scan_in, so neither has the model",
-    "rst_n: both SDC files bound it by set_max_delay, so flat timing has no clocked arc",
+    "rst_n hold: both SDC files set a false path on it",
+    "scan_in and scan_out in func: no function, bounded by set_max_delay only",
     "scan_en: held by case analysis in both modes, no arc",
 )
-CLOCK_SLEW = {"related_pin_transition", "input_net_transition"}
+EDGES = ("rise", "fall")
 
 
-def numbers(text):
-    """Floats of the quoted, comma-separated lists in a Liberty attribute."""
-    return [[float(value) for value in row.split(",") if value.strip()]
-            for row in re.findall(r'"([^"]*)"', text)]
-
-
-def tables(path):
-    """{(pin, timing_type, early): {table: (variables, axes, rows)}} of the arcs from clk, and
-    {pin: capacitance}."""
-    templates = {}
-    found = {}
-    capacitance = {}
-    template = pin = group = table = None
-    pending = None
-    depth = 0
-    for line in Path(path).read_text().splitlines():
-        line = line.strip()
-        if pending is not None:
-            pending += line
-            if line.endswith(");"):
-                table["rows"] = numbers(pending)
-                pending = None
-            continue
-        if match := re.match(r"lu_table_template\((\w+)\)\s*\{", line):
-            template = templates.setdefault(match[1], {"variables": {}, "axes": {}})
-            template["depth"] = depth
-        elif match := re.match(r'(?:pin|bus)\("?([^")]+)"?\)\s*\{', line):
-            pin = match[1]
-        elif line.startswith("timing()"):
-            group = {"depth": depth, "related": None, "type": None, "early": False, "tables": {}}
-        elif not group and (match := re.match(r"capacitance\s*:\s*([-\d.eE+]+)", line)):
-            capacitance[pin] = float(match[1])
-        elif group and (match := re.match(r'related_pin\s*:\s*"([^"]+)"', line)):
-            group["related"] = match[1]
-        elif group and (match := re.match(r"timing_type\s*:\s*(\w+)", line)):
-            group["type"] = match[1]
-        elif group and line.startswith("sdf_cond"):
-            group["early"] = True
-        elif group and (match := re.match(r"(\w+)\((\w+)\)\s*\{", line)):
-            table = {"template": match[2], "axes": {}, "rows": None, "depth": depth}
-            group["tables"][match[1]] = table
-        elif (match := re.match(r"(variable|index)_(\d)\s*(?::\s*(\w+)|\((.*)\))", line)):
-            kind, number, variable, axis = match.groups()
-            owner = table if table else template
-            if owner is not None and kind == "index":
-                owner["axes"][int(number)] = numbers(axis)[0]
-            elif owner is template and template is not None:
-                template["variables"][int(number)] = variable
-        elif table and line.startswith("values("):
-            pending = line
-            if line.endswith(");"):
-                table["rows"] = numbers(pending)
-                pending = None
-
-        depth += line.count("{") - line.count("}")
-        if table and depth <= table["depth"]:
-            table = None
-        if template and depth <= template["depth"]:
-            template = None
-        if group and depth <= group["depth"]:
-            if group["related"] == "clk" and group["tables"]:
-                key = (pin, group["type"], group["early"])
-                found.setdefault(key, {}).update(resolve(group["tables"], templates))
-            group = None
-    return found, capacitance
-
-
-def resolve(group_tables, templates):
-    """Tables with their template's variables and axes, its own axes first."""
-    result = {}
-    for name, table in group_tables.items():
-        template = templates.get(table["template"], {"variables": {}, "axes": {}})
-        variables = [template["variables"][number] for number in sorted(template["variables"])]
-        axes = [table["axes"].get(number, template["axes"].get(number))
-                for number in range(1, len(variables) + 1)]
-        result[name] = (variables, axes, table["rows"])
-    return result
-
-
-def interpolate(axis, values, point):
-    """Linear in the segment around point, and beyond the ends as the timer extends a table."""
-    if len(axis) == 1:
-        return values[0]
-    index = 0
-    while index < len(axis) - 2 and point > axis[index + 1]:
-        index += 1
-    low, high = axis[index], axis[index + 1]
-    share = (point - low) / (high - low)
-    return values[index] + share * (values[index + 1] - values[index])
-
-
-def lookup(table, point):
-    """A table's value at {variable: value}."""
-    variables, axes, rows = table
-    if not variables:
-        return rows[0][0]
-    if len(variables) == 1:
-        return interpolate(axes[0], rows[0], point[variables[0]])
-    column = [interpolate(axes[1], row, point[variables[1]]) for row in rows]
-    return interpolate(axes[0], column, point[variables[0]])
-
-
-def flat_timing(path):
-    """Metadata and per-port rows of a flat timing file of the read-back check."""
-    meta = {}
-    lines = []
-    for line in Path(path).read_text().splitlines():
-        if line.startswith("# "):
-            key, *values = line[2:].split(",")
-            meta[key] = [float(value) for value in values]
-        else:
-            lines.append(line)
-    rows = {}
+def port_timing(path):
+    """Rows of a port timing file of the read-back check, by port."""
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("# ")]
     header = lines[0].split(",")
+    rows = {}
     for line in lines[1:]:
         row = dict(zip(header, line.split(",")))
         rows[row["port"]] = row
-    return meta, rows
+    return rows
 
 
-def finite(text):
-    value = float(text)
-    return value if abs(value) != float("inf") else None
+def slack(row, check, edge):
+    """Setup or hold slack at a port for one data edge, None where untimed."""
+    if check == "setup":
+        value = float(row[f"required_max_{edge}"]) - float(row[f"arrival_max_{edge}"])
+    else:
+        value = float(row[f"arrival_min_{edge}"]) - float(row[f"required_min_{edge}"])
+    return value if abs(value) != float("inf") and value == value else None
 
 
-def flat_arc(arc, edge, row, meta):
-    """The flat arc of one port and data edge, counted from the clk pin."""
-    period = meta["period"][0]
-    early, late = meta["clk_arrival"]
-    if arc == "setup":
-        required = finite(row[f"required_max_{edge}"])
-        return None if required is None else period + early - required
-    if arc == "hold":
-        required = finite(row[f"required_min_{edge}"])
-        return None if required is None else required - late
-    if arc.endswith("late"):
-        arrival = finite(row[f"arrival_max_{edge}"])
-        return None if arrival is None else arrival - late
-    arrival = finite(row[f"arrival_min_{edge}"])
-    return None if arrival is None else arrival - early
-
-
-def model_arc(arc, edge, row, meta, model_tables, capacitance):
-    """The model's arc of one port and data edge at the flat slews and load. The load of an
-    output's tables is the whole net, the block's part of it (the pin's capacitance) included."""
-    slow_clock = arc in ("hold", "clock to output, late")
-    clock_slew = meta["clk_slew"][1 if slow_clock else 0]
-    data_side = "max" if arc == "setup" else "min"
-    point = {variable: clock_slew for variable in CLOCK_SLEW}
-    point["constrained_pin_transition"] = float(row[f"slew_{data_side}_{edge}"])
-    if row["load_ff"]:
-        point["total_output_net_capacitance"] = float(row["load_ff"]) + capacitance
-    name = {"rise": ("rise_constraint", "cell_rise"), "fall": ("fall_constraint", "cell_fall")}[edge]
-    for table in name:
-        if table in model_tables:
-            return lookup(model_tables[table], point)
-    return None
-
-
-def compare(model, flat_dir, corner):
+def compare(folder, corner, bar):
     """Lines of the comparison at one corner, and the number of failures."""
-    found, capacitance = tables(model)
-    flats = {mode: flat_timing(Path(flat_dir) / f"flat_{mode}_{corner}.csv") for mode in ("func", "shift")}
-    lines = [f"Timing model {Path(model).name} against flat timing at {corner} "
-             f"(netlist, {corner} SPEF and amo_proxy_MODE_{corner}.sdc), ps from the clk pin",
-             f"{'ports':12s}{'arc':25s}{'timed':>6s}{'model':>9s}{'flat':>9s}{'model-flat':>12s}"
-             f"{'largest':>9s}  port of the largest"]
+    timing = {}
+    for kind in ("flat", "model"):
+        for mode in ("func", "shift"):
+            path = Path(folder) / f"{kind}_{mode}_{corner}.csv"
+            if not path.is_file():
+                return [f"no port timing {path.name} at {corner}  FAIL"], 1
+            timing[(kind, mode)] = port_timing(path)
+    lines = [f"Timing model against flat timing at {corner}, slack at the port with the "
+             f"delivered SDC and no uncertainty, ps; optimism is model minus flat, bar {bar:.1f} ps",
+             f"{'ports':12s}{'arc':25s}{'mode':>6s}{'timed':>6s}{'flat':>9s}{'model':>9s}"
+             f"{'optimism':>10s}  {'port':20s}{'pessimism':>10s}"]
     failures = 0
     for name, pattern, direction, mode, arcs_of_group in PORT_GROUPS:
-        meta, rows = flats[mode]
-        ports = [port for port, row in rows.items()
+        flat_rows = timing[("flat", mode)]
+        model_rows = timing[("model", mode)]
+        ports = [port for port, row in flat_rows.items()
                  if row["direction"] == direction and re.fullmatch(pattern, port)]
         for arc in arcs_of_group:
-            timing_type, early, largest = ARCS[arc]
+            check = ARCS[arc]
             pairs = []
             missing = []
-            untimed = []
             for port in ports:
-                flats_of_port = {edge: flat_arc(arc, edge, rows[port], meta) for edge in ("rise", "fall")}
-                if all(flat is None for flat in flats_of_port.values()):
-                    untimed.append(port)
-                for edge, flat in flats_of_port.items():
+                for edge in EDGES:
+                    flat = slack(flat_rows[port], check, edge)
                     if flat is None:
                         continue
-                    model_tables = found.get((port, timing_type, early))
-                    value = None
-                    if model_tables:
-                        value = model_arc(arc, edge, rows[port], meta, model_tables,
-                                          capacitance.get(port, 0.0))
-                    if value is None:
+                    model = slack(model_rows[port], check, edge) if port in model_rows else None
+                    if model is None:
                         missing.append(port)
                         continue
-                    pairs.append((port, value, flat))
-            if not pairs or missing or untimed:
-                detail = (f"no arc in the model for {missing[0]}" if missing else
-                          f"{untimed[0]} untimed in flat timing" if untimed else "no port timed flat")
-                lines.append(f"{name:12s}{arc:25s}  {detail}  FAIL")
+                    pairs.append((model - flat, port, model, flat))
+            if not pairs or missing:
+                detail = (f"no arc in the model for {missing[0]}" if missing else "no port timed flat")
+                lines.append(f"{name:12s}{arc:25s}{mode:>6s}  {detail}  FAIL")
                 failures += 1
                 continue
-            pick = max if largest else min
-            model_worst = pick(value for _, value, _ in pairs)
-            flat_worst = pick(flat for _, _, flat in pairs)
-            port, value, flat = max(pairs, key=lambda pair: abs(pair[1] - pair[2]))
-            timed = len({port for port, _, _ in pairs})
-            lines.append(f"{name:12s}{arc:25s}{timed:6d}{model_worst:9.1f}{flat_worst:9.1f}"
-                         f"{model_worst - flat_worst:+12.1f}{value - flat:+9.1f}  {port}")
+            optimism, port, _, _ = max(pairs)
+            pessimism = min(pairs)[0]
+            timed = len({port for _, port, _, _ in pairs})
+            flat_worst = min(flat for _, _, _, flat in pairs)
+            model_worst = min(model for _, _, model, _ in pairs)
+            verdict = "  FAIL" if optimism > bar else ""
+            failures += bool(verdict)
+            lines.append(f"{name:12s}{arc:25s}{mode:>6s}{timed:6d}{flat_worst:9.1f}{model_worst:9.1f}"
+                         f"{optimism:+10.1f}  {port:20s}{pessimism:+10.1f}{verdict}")
     lines.append("not compared:")
     lines.extend(f"  {reason}" for reason in NOT_COMPARED)
     return lines, failures
@@ -322,8 +187,9 @@ def main():
     parser.add_argument("models", nargs="+", help="Liberty files, fast corner first")
     parser.add_argument("--inputs", default=r"req_.*", help="input pins to report")
     parser.add_argument("--outputs", default=r"cpl_.*", help="output pins to report")
-    parser.add_argument("--flat", help="folder of the read-back check's flat timing files")
+    parser.add_argument("--timing", help="folder of the read-back check's port timing files")
     parser.add_argument("--compare", nargs="*", default=[], help="corners to compare with flat timing")
+    parser.add_argument("--bar", type=float, default=2.0, help="largest optimism allowed, ps")
     arguments = parser.parse_args()
 
     pattern = {"input": arguments.inputs, "output": arguments.outputs}
@@ -352,12 +218,11 @@ def main():
         print(f"{figure:32s}" + "".join(f"{value:16.1f}" for value in values) + f"  {row[0][1]}{verdict}")
 
     for corner in arguments.compare:
-        models = [model for model in arguments.models if Path(model).stem.endswith(f"_{corner}")]
-        if len(models) != 1 or not arguments.flat:
-            print(f"view arcs: no model or no flat timing for {corner}  FAIL")
+        if not arguments.timing:
+            print(f"view arcs: no port timing for {corner}  FAIL")
             failures += 1
             continue
-        lines, failed = compare(models[0], arguments.flat, corner)
+        lines, failed = compare(arguments.timing, corner, arguments.bar)
         print()
         print("\n".join(lines))
         failures += failed
