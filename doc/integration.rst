@@ -11,7 +11,10 @@ integrator needs beyond the interface and register specification
 views come from ``make views`` in run R13, the release run of 1.0, whose
 layout is byte for byte that of R09. The views of R13 equal, apart from
 folder names in the check's log, those that ``make views`` wrote earlier from
-the same layout.
+the same layout. The timing models and their comparison with flat timing
+(sections 1 and 8) are those of release 1.1, and their figures come from
+``make views`` on the 1.0 database at commit 2b86155. The release run will
+renew them on the 1.1 database.
 
 1. Hand-off views
 =================
@@ -31,7 +34,8 @@ File                                Content
 ``amo_proxy.v``                     netlist without taps and fillers
 ``amo_proxy.pg.v``                  netlist of every cell, with ``VDD`` and
                                     ``VSS``
-``amo_proxy_SS.lib`` (TT, FF)       timing model of the corner
+``amo_proxy_SS.lib`` (TT, FF)       timing model of the corner, for both
+                                    modes (section 8)
 ``amo_proxy_SS.spef`` (TT, FF)      parasitics of the corner
 ``amo_proxy_func_SS.sdc``,          constraints of the mode at the corner,
 ``amo_proxy_shift_SS.sdc``          every value resolved (section 7)
@@ -42,9 +46,12 @@ File                                Content
                                     the final layout
 ``amo_proxy_SS.timing.rpt``         slack and clock latency in the session that
 (TT, FF)                            wrote the model
-``amo_proxy_arcs.txt``              port arcs of the three models, and the SS
-                                    and FF models against flat timing
-                                    (section 8)
+``amo_proxy_SS.raw.lib``,           the layout tool's model and the port
+``amo_proxy_SS.port_nets.csv``      corrections from which the delivered
+(TT, FF)                            model is written (not delivered)
+``amo_proxy_arcs.txt``              port arcs of the three models, and each
+                                    model as the top reads it against flat
+                                    timing (section 8)
 ``check.txt``                       result of the read-back check
 ``views_*.log``, ``sdc_*.log``      logs of the sessions
 ==================================  ===========================================
@@ -54,7 +61,12 @@ the RVT, LVT and SLVT cells and the typical SRAM views alone. With a second
 corner loaded, the fast model would take the slow clock-to-output and hide hold
 misses at the top. The models are written from the functional SDC without its
 driving cells, because a driving cell on ``clk`` would be counted into every
-arc. Parasitics are extracted as sign-off extracts them, from the final DEF
+arc. The SDC's hold exception on ``scan_in`` is lifted while the model is
+written, so that one model serves both modes. The session also writes the
+delay of every input's port net and the clock insertion of the reset
+synchronizer, and ``scripts/model_ports.py`` writes the delivered model from
+the layout tool's with its port arcs corrected (section 8). Parasitics are
+extracted as sign-off extracts them, from the final DEF
 with the kit's rules, unscaled. ASAP7 has a single set of rules, so the SPEF
 files of the three corners are the same, and each is the one that sign-off
 times at that corner. The six SDC files are written after the models, one
@@ -79,14 +91,21 @@ its own at its corner, on the netlist and SPEF of the copy. It must hold only
 constraints with literal values, no ``source`` of any file may succeed, and
 its worst setup and hold slack must equal those of the flow's SDC in a
 session of the same kind. The clock-to-output of the models must grow from FF
-to TT to SS.
+to TT to SS. Each model is then timed at its corner as section 8 tells the
+top to read it, and no arc may be optimistic against flat timing by more than
+2 ps.
 
-``make views-check-bad`` shows three bad copies failing. The SS functional SDC
+``make views-check-bad`` shows five bad copies failing. The SS functional SDC
 with ``source /opt/signoff/sdc.tcl`` put back fails to load, although that file
 exists on the build machine. The same SDC with its first ``-min`` input delay
 at 0 in place of the resolved arrival fails the slack comparison (hold
 -191.8 ps against the flow's +21.7 ps). The model comparison fails on flat
-timing without the host ports.
+timing without the host ports. The layout tool's own SS model, without the
+corrections of section 8, fails on the hold of the host inputs (+9.9 ps on
+``host_rsp_tag[5]``), the hold of the link inputs (+4.3 ps), the hold of
+``scan_in`` (+2.2 ps) and ``rst_n`` (+239.0 ps). The delivered SS model with
+the late clock-to-output of ``host_wr_data[126]``, the most optimistic host
+output, 3 ps shorter at the top fails on that arc (+3.9 ps).
 
 2. Placement and pins
 =====================
@@ -333,92 +352,204 @@ TT      -21.6                             ``req_credit`` hold -18.2,
 FF      -10.8                             ``host_*`` hold -15.2
 ======  ================================  ==============================
 
-8. Timing models against flat timing
-====================================
+8. Timing models
+================
 
-The read-back check also writes the arcs of flat timing at every port: the
-netlist and SPEF of the copy with the delivered SDC, functional, except for
-``scan_in``, which is timed against ``clk`` in shift alone. The figures count
-from the ``clk`` pin, so the delay of the SDC's clock driver is taken off,
-and the uncertainty is set to 0. ``scripts/view_arcs.py`` reads each model's
-arc at the same conditions, at the slews of ``clk`` and of the data pin in flat
-timing and at the output's whole load, the SDC's 4 fF (2 fF on ``host_*``)
-plus the block's part of the net, which the model gives as the pin's
-capacitance. Each figure is the worst of its group over both data edges, and
-the last column is the largest difference at a single port.
+The model of each corner (``amo_proxy_SS.lib``, ``_TT.lib``, ``_FF.lib``) is
+one Liberty cell, ``amo_proxy``, with the ports of the pin list. It serves the
+functional and the shift mode. The top must read it as follows, and the
+read-back check reads it exactly so:
 
-The table gives the comparison at SS, from ``make views`` in R13.
+- The clock is propagated, and the constraints are those of the mode at the
+  model's corner (the delivered SDC, or budgets of the same kind).
+- The model's cell delays are derated by 0.95 early and 1.05 late
+  (``set_timing_derate -cell_delay`` on the instance), whatever derate the top
+  gives its own cells.
+- The model's timing checks are not derated (``-cell_check`` stays at 1).
 
-==============  =======================  =====  ======  ======  ==========  =========================
-Ports           Arc                      Pins   Model   Flat    Model -     Largest at one port
-                                                                flat
-==============  =======================  =====  ======  ======  ==========  =========================
-``req_*`` in    setup                    257    -43.9   -42.0   -1.9        -23.8 ``req_data[227]``
-``req_*`` in    hold                     257    196.2   181.1   +15.1       +21.4 ``req_data[227]``
-``cpl_*`` in    setup                    1      -54.9   -53.6   -1.3        -1.4 ``cpl_credit``
-``cpl_*`` in    hold                     1      142.3   141.4   +1.0        +1.0 ``cpl_credit``
-``host_*`` in   setup                    522    234.4   229.4   +5.0        -31.2 ``host_rsp_tag[5]``
-``host_*`` in   hold                     522    183.9   169.0   +14.9       +28.1 ``host_rsp_tag[5]``
-``scan_in``     setup (shift)            16     135.3   136.8   -1.5        -13.6 ``scan_in[6]``
-``req_*`` out   clock to output, late    1      523.6   549.2   -25.6       -25.6 ``req_credit``
-``req_*`` out   clock to output, early   1      458.6   435.7   +22.9       +23.0 ``req_credit``
-``cpl_*`` out   clock to output, late    257    463.4   486.4   -23.0       -23.0 ``cpl_data[120]``
-``cpl_*`` out   clock to output, early   257    374.8   356.1   +18.7       +22.2 ``cpl_data[120]``
-``host_*`` out  clock to output, late    669    643.1   674.9   -31.8       -31.8 ``host_rsp_ready``
-``host_*`` out  clock to output, early   669    355.8   338.1   +17.8       +28.1 ``host_wr_data[146]``
-``scan_out``    clock to output, late    16     512.8   538.7   -25.9       -25.9 ``scan_out[4]``
-``scan_out``    clock to output, early   16     400.1   380.3   +19.9       +24.4 ``scan_out[4]``
-==============  =======================  =====  ======  ======  ==========  =========================
+The table gives the arcs of the model, as written and as the top reads them.
+
+=========================  ============================  =========================  ==========
+Arc                        Liberty group                 Written                    Top derate
+=========================  ============================  =========================  ==========
+Clock to output, late      ``rising_edge``               nominal, slowest path      1.05
+Clock to output, early     ``rising_edge`` with          nominal, fastest path      0.95
+                           ``sdf_cond``
+Setup of an input          ``setup_rising``              derated                    none
+Hold of an input           ``hold_rising``               derated, without the       none
+                                                         delay of the port net
+Bound of ``rst_n``         ``setup_rising``              without the clock          none
+=========================  ============================  =========================  ==========
+
+Under 5% OCV the late and early delay of one path differ by 10%, so one table
+cannot serve both setup and hold. Each output therefore has two tables, and
+the timer takes the larger for setup and the smaller for hold. Both are at
+nominal delay, and the top's derate gives flat timing back, since every cell
+and wire of the block's path carries the same 5% in flat timing. The setup and
+hold arcs of the inputs carry the block's derate already. A ``-cell_check``
+derate would scale them a second time, and 1.05 makes a negative setup
+requirement, such as that of ``req_data[227]``, smaller.
+
+The layout tool's model writer takes only a library name, a cell name, and a
+corner or scene. It has no option for a derate, for separate late and early models or
+for the driver at a port, so ``scripts/model_ports.py`` writes the delivered
+model from the layout tool's (``amo_proxy_SS.raw.lib``) with three kinds of
+port arc corrected. The corrections come from the session that wrote the
+model (``amo_proxy_SS.port_nets.csv``). The delivered file names its generator in
+its header, and its ``comment`` states the derate.
+
+The top times the driver of an input into the pin's capacitance as one lumped
+load (15.4 fF on ``req_data[227]``, 23.5 fF on ``host_rsp_tag[5]``). Inside the
+block the resistance of the port net shields the far part of that load, so in
+flat timing the driver is faster and the data reaches the first cell earlier
+than the top computes. The layout tool's model is then pessimistic in setup
+and optimistic in hold, by 9.9 ps on ``host_rsp_tag[5]`` at SS. Every input's
+hold arcs are therefore written without the delay of its port net, which
+bounds that error. The delay is taken nominal, with an ideal edge at the pin,
+and the largest over the net's loads for each edge.
+
+Both SDC files bound ``rst_n`` by ``set_max_delay -ignore_clock_latency``. The
+layout tool writes that bound as a setup arc against ``clk``, which credits
+the early clock insertion at the reset synchronizer, a credit that the top
+would keep, because it ignores only the clock latency outside the model. The
+delivered arc has the insertion added back. Every row of its table is the
+row of an ideal clock edge, so the arc does not depend on the clock's slew.
+
+The functional SDC has a hold exception on ``scan_in``. It is lifted while the
+model is written, so the model holds the hold arcs of the chain inputs that
+shift needs, and the delivered functional SDC drops them again.
+
+The table gives the corrections, from ``make views`` on the 1.0 database at
+commit 2b86155.
+
+==============================  ===============================  =======  =======  =======
+Arcs                            Added to the tables              SS (ps)  TT (ps)  FF (ps)
+==============================  ===============================  =======  =======  =======
+Hold of 796 inputs, largest     delay of the port net            16.4     16.4     16.5
+(``host_rsp_tag[5]``)
+Bound of ``rst_n``              clock insertion at the           236.3    187.3    160.5
+                                synchronizer, early
+==============================  ===============================  =======  =======  =======
+
+The read-back check times each model in a wrapper netlist that holds one
+instance of it, with the delivered SDC of each mode at the model's corner and
+the derate above on the instance. Flat timing is the netlist and SPEF of the
+views with the same SDC. Clock uncertainty is 0 in both. The model is
+optimistic on an arc by as much as its slack at the port exceeds that of flat
+timing, in setup slack for the late arcs and in hold slack for the early
+ones, for each data edge. Each port is compared in the mode that holds its
+budget, the functional mode for the link and host ports and ``rst_n``, and
+shift for the chain ports. An arc that is optimistic by more than 2 ps fails
+the check (*the plan of the 1.1 change*, section 4).
+
+The table gives the comparison at SS, from ``make views`` on the 1.0 database
+at commit 2b86155. Slacks are the worst of each group, optimism is the
+largest at one port and pessimism the largest the other way.
+
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    263.1   263.1   +0.0       ``req_valid``             -4.9
+``req_*`` in    hold                     257    55.4    52.9    -0.0       ``req_data[199]``         -4.2
+``cpl_*`` in    setup                    1      274.7   274.8   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      95.1    94.9    -0.2       ``cpl_credit``            -0.2
+``host_*`` in   setup                    522    91.8    85.2    +0.0       ``host_rsp_data[359]``    -11.1
+``host_*`` in   hold                     522    67.4    64.7    -0.0       ``host_rsp_data[310]``    -6.7
+``rst_n``       bound                    1      471.2   470.6   -0.6       ``rst_n``                 -0.6
+``scan_in``     setup (shift)            16     5584.4  5584.4  +0.0       ``scan_in[15]``           -2.6
+``scan_in``     hold (shift)             16     89.2    89.0    -0.2       ``scan_in[11]``           -1.9
+``req_*`` out   clock to output, late    1      187.3   186.6   -0.6       ``req_credit``            -0.7
+``req_*`` out   clock to output, early   1      156.8   156.9   +0.0       ``req_credit``            +0.0
+``cpl_*`` out   clock to output, late    257    250.0   249.8   +0.0       ``cpl_data[133]``         -0.6
+``cpl_*`` out   clock to output, early   257    77.3    77.3    +0.1       ``cpl_data[216]``         -0.3
+``host_*`` out  clock to output, late    669    161.5   161.1   +0.9       ``host_wr_data[126]``     -0.8
+``host_*`` out  clock to output, early   669    59.2    59.3    +0.3       ``host_wr_data[151]``     -0.9
+``scan_out``    late (shift)             16     5697.8  5697.9  +0.3       ``scan_out[10]``          -0.4
+``scan_out``    early (shift)            16     101.4   101.3   +0.0       ``scan_out[1]``           -0.4
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+
+The table gives the comparison at TT, from the same run.
+
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    345.8   341.5   +0.0       ``req_valid``             -5.2
+``req_*`` in    hold                     257    34.0    31.3    -0.1       ``req_data[111]``         -3.6
+``cpl_*`` in    setup                    1      349.1   349.1   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      58.1    58.0    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    248.3   244.6   +0.0       ``host_rsp_data[359]``    -9.5
+``host_*`` in   hold                     522    37.2    36.6    -0.1       ``host_rsp_data[395]``    -8.0
+``rst_n``       bound                    1      483.7   483.3   -0.4       ``rst_n``                 -0.4
+``scan_in``     setup (shift)            16     5719.3  5719.3  +0.0       ``scan_in[15]``           -2.6
+``scan_in``     hold (shift)             16     50.9    50.8    -0.1       ``scan_in[10]``           -1.8
+``req_*`` out   clock to output, late    1      283.0   282.7   -0.3       ``req_credit``            -0.4
+``req_*`` out   clock to output, early   1      100.0   99.9    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    334.7   334.5   +0.1       ``cpl_data[133]``         -0.4
+``cpl_*`` out   clock to output, early   257    48.6    48.4    -0.1       ``cpl_data[183]``         -0.4
+``host_*`` out  clock to output, late    669    283.7   283.5   +0.8       ``host_wr_data[126]``     -0.5
+``host_*`` out  clock to output, early   669    38.9    38.9    +0.1       ``host_wr_data[151]``     -0.8
+``scan_out``    late (shift)             16     5791.5  5791.6  +0.2       ``scan_out[10]``          -0.3
+``scan_out``    early (shift)            16     62.5    62.3    -0.1       ``scan_out[6]``           -0.4
+==============  =======================  =====  ======  ======  =========  ========================  ==========
 
 The table gives the comparison at FF, from the same run.
 
-==============  =======================  =====  ======  ======  ==========  =========================
-Ports           Arc                      Pins   Model   Flat    Model -     Largest at one port
-                                                                flat
-==============  =======================  =====  ======  ======  ==========  =========================
-``req_*`` in    setup                    257    -72.8   -70.2   -2.6        -8.4 ``req_data[227]``
-``req_*`` in    hold                     257    147.4   142.1   +5.4        +7.6 ``req_data[227]``
-``cpl_*`` in    setup                    1      -73.1   -72.4   -0.7        -0.7 ``cpl_credit``
-``cpl_*`` in    hold                     1      125.1   124.6   +0.5        +0.5 ``cpl_credit``
-``host_*`` in   setup                    522    80.6    78.8    +1.8        -11.0 ``host_rsp_tag[5]``
-``host_*`` in   hold                     522    144.9   142.4   +2.5        +9.9 ``host_rsp_tag[5]``
-``scan_in``     setup (shift)            16     16.3    17.0    -0.7        -5.2 ``scan_in[7]``
-``req_*`` out   clock to output, late    1      313.1   328.5   -15.4       -15.4 ``req_credit``
-``req_*`` out   clock to output, early   1      269.4   256.1   +13.3       +13.3 ``req_credit``
-``cpl_*`` out   clock to output, late    257    272.3   285.6   -13.3       -13.5 ``cpl_data[133]``
-``cpl_*`` out   clock to output, early   257    231.0   219.7   +11.3       +12.7 ``cpl_data[120]``
-``host_*`` out  clock to output, late    669    390.5   410.0   -19.5       -19.5 ``host_rsp_ready``
-``host_*`` out  clock to output, early   669    227.3   216.0   +11.2       +15.6 ``host_wr_data[146]``
-``scan_out``    clock to output, late    16     306.9   322.2   -15.4       -15.4 ``scan_out[4]``
-``scan_out``    clock to output, early   16     240.1   228.3   +11.7       +14.6 ``scan_out[4]``
-==============  =======================  =====  ======  ======  ==========  =========================
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    380.4   377.1   +0.0       ``req_valid``             -4.2
+``req_*`` in    hold                     257    20.8    17.9    -0.1       ``req_data[201]``         -4.6
+``cpl_*`` in    setup                    1      382.6   382.6   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      38.2    38.1    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    331.4   328.8   +0.0       ``host_rsp_data[143]``    -7.9
+``host_*`` in   hold                     522    20.4    19.8    -0.1       ``host_rsp_data[85]``     -9.8
+``rst_n``       bound                    1      487.4   487.0   -0.3       ``rst_n``                 -0.3
+``scan_in``     setup (shift)            16     5793.3  5793.3  +0.0       ``scan_in[15]``           -2.4
+``scan_in``     hold (shift)             16     26.7    26.6    -0.1       ``scan_in[11]``           -2.0
+``req_*`` out   clock to output, late    1      334.3   334.0   -0.3       ``req_credit``            -0.3
+``req_*`` out   clock to output, early   1      66.3    66.2    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    377.2   376.8   +0.1       ``cpl_data[133]``         -0.4
+``cpl_*`` out   clock to output, early   257    29.9    29.8    -0.1       ``cpl_data[216]``         -0.3
+``host_*`` out  clock to output, late    669    352.8   352.7   +0.5       ``host_wr_data[218]``     -0.4
+``host_*`` out  clock to output, early   669    26.2    26.2    +0.1       ``host_wr_data[151]``     -0.6
+``scan_out``    late (shift)             16     5840.6  5840.5  -0.0       ``scan_out[10]``          -0.3
+``scan_out``    early (shift)            16     38.6    38.3    -0.1       ``scan_out[1]``           -0.4
+==============  =======================  =====  ======  ======  =========  ========================  ==========
 
-Two effects explain the differences. The layout tool writes the
-clock-to-output arcs at nominal delay, without the 5% derate that its session
-sets, so every late arc is 5% short of flat timing and every early arc 5%
-long. The setup and hold arcs carry the derate. A top that derates the
-model's cell delays by 5% early and late, as it derates every cell, gets the
-clock-to-output back. In a wrapper netlist around the SS model, timed by hand
-with the clock propagated and its slew at 0, the late arc to ``cpl_data[120]``
-came to 482.8 ps against 486.4 ps flat. The top must not derate the model's timing checks
-(``-cell_check``), since they are derated already.
+No arc is optimistic by more than 0.9 ps (the late clock-to-output of
+``host_wr_data[126]`` at SS). The models are pessimistic by up to 11.1 ps on
+the setup of the inputs, from the driver's lumped load, and by up to 9.8 ps on
+their hold, from the port net's delay that the hold arcs leave out. The
+outputs and ``rst_n`` are within 1 ps both ways. A top that needs that margin
+can time the input ports flat with the block's netlist and SPEF.
 
-The input arcs follow the slew at the pin as an ideal ramp. A driver behind the
-pin also sees the resistance of the block's own net to its first cell, which
-flat timing counts and the model does not. Ports with a long net inside, such
-as ``req_data[227]`` (15.4 fF, 11.4 ps of wire delay at SS behind the SDC's
-BUFx4), read up to 31 ps too little setup and 28 ps too much hold at SS in the
-model, and up to 11 ps at FF. With ideal edges at the pins, the model's arc
-equals flat timing (-98.9 ps setup on ``req_data[227]`` at SS in both, checked
-by hand in a session without the SDC's drivers). The top should keep that
-margin on the link and host inputs at SS, or time them flat with the block's
-netlist and SPEF.
+The comparison holds for the drivers of the delivered SDC (``BUFx4`` on the
+data inputs) and its loads (4 fF, and 2 fF on ``host_*``), which stand in for
+those of the top. In hand runs of the same check on the same views at SS and
+FF, with the input drivers changed to ``BUFx2`` and to ``BUFx12f``, or the
+output loads to 20 fF and 12 fF, no arc was optimistic by more than 1.1 ps,
+and the pessimism reached 12.6 ps (hold of ``host_rsp_valid`` with
+``BUFx12f`` at FF). These runs are not part of ``make views``.
 
-The comparison leaves out the hold of ``scan_in``, which the functional SDC
-and so the model do not check, ``rst_n``, which both SDC files bound by
-``set_max_delay`` with no clocked arc, and ``scan_en``, which is held by case
-analysis in both modes. The models also lack the functional mode's bound and
-hold exception on ``scan_out``, which the top constrains itself.
+In 1.0 this section read the models' tables at the slews of flat timing
+without the top's derate, and found the clock-to-output arcs 5% off and the
+input setup up to 31 ps short. That setup figure left out the driver, whose
+delay into the lumped pin capacitance the top adds. Read as above, the 1.0
+models were within 0.9 ps on every clock-to-output arc at SS, TT and FF. Their
+faults were the hold of the inputs, the arc of ``rst_n`` and the missing hold
+arcs of ``scan_in``, which the 1.1 models correct.
+
+The comparison leaves out the hold of ``rst_n``, on which both SDC files set a
+false path, and ``scan_en``, which is held by case analysis in both modes. It
+also leaves out the functional bounds on ``scan_in`` and ``scan_out``, which
+carry no function. The model reads the ``scan_in`` bound as a clocked setup,
+with some 240 ps more slack at SS than flat timing, and lacks the ``scan_out``
+bound and its hold exception, which the layout tool's model writer leaves out.
+The top must therefore time the chain ports in shift and set its own
+functional constraints on them.
 
 9. Known limits
 ===============
@@ -434,7 +565,19 @@ The limits below apply to the views and to the figures of this note.
   R13), so it samples the die and does not cover all of it.
 - The SPEF of the three corners is one extraction, since the kit has one set
   of rules, so the views have no RC corners.
-- The timing models give clock-to-output without the derate, and input arcs
-  without the effect of the driver on the block's port nets (section 8).
-- The drivers of the delivered SDC stand in for the cells at the top. The
-  comparison of section 8 holds for those drivers.
+- The timing models hold only as section 8 reads them, with the model's cell
+  delays derated by 0.95 and 1.05 and its checks not derated. Another
+  reading, such as the top's own OCV on the instance, is not checked.
+- The drivers and loads of the delivered SDC stand in for those at the top.
+  The comparison of section 8 holds for them, and by hand for ``BUFx2`` and
+  ``BUFx12f`` drivers and larger loads at SS and FF.
+- The arc of ``rst_n`` holds only as the SDC's bound, which ignores clock
+  latency. Timed as a clocked input it is pessimistic by the clock insertion
+  (160 to 236 ps).
+- The models read the functional bound on ``scan_in`` some 240 ps optimistic
+  at SS, so the chain ports must be timed in shift (section 8).
+- ``scripts/model_ports.py`` edits the layout tool's model as text and relies
+  on that file's form, with each group opening on a line of its own. It fails
+  where a correction finds no arc, where an input's hold arcs have no
+  correction, and where the table of the ``rst_n`` bound does not start at an
+  ideal clock edge.
