@@ -79,9 +79,10 @@ set_false_path -hold -from $chain_in
 # -----------------------------------------------------------------------------
 
 # The top times its driver into the pin's capacitance as a lumped load, which
-# is later than into the block's resistive port net. Every input's hold arcs
-# therefore get back the delay of its port net, nominal and the largest over
-# its loads for each edge, as the model reads it with an ideal edge at the pin.
+# is slower than into the block's resistive port net, so the model's hold
+# arcs would be optimistic. They leave out the delay of the port net instead,
+# nominal and the largest over its loads for each edge, as the model reads it
+# with an ideal edge at the pin.
 set handle [open $views/${top}_$corner.port_nets.csv w]
 puts $handle "port,arc,rise,fall"
 foreach port [get_ports -filter "direction == input"] {

@@ -14,12 +14,11 @@ from pathlib import Path
 # arc of the corrections file: timing type, early group, and its tables for the
 # rising and the falling data edge. A bound is a setup arc that must not depend
 # on the clock's slew, because the SDC bounds the port ignoring clock latency.
+# The late clock-to-output serves the bad case of the views' check.
 ARCS = {
-    "setup": ("setup_rising", False, ("rise_constraint", "fall_constraint")),
-    "bound": ("setup_rising", False, ("rise_constraint", "fall_constraint")),
     "hold": ("hold_rising", False, ("rise_constraint", "fall_constraint")),
+    "bound": ("setup_rising", False, ("rise_constraint", "fall_constraint")),
     "late": ("rising_edge", False, ("cell_rise", "cell_fall")),
-    "early": ("rising_edge", True, ("cell_rise", "cell_fall")),
 }
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 

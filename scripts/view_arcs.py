@@ -83,6 +83,7 @@ def summary(found, pattern):
 ARCS = {
     "setup": "setup",
     "hold": "hold",
+    "bound": "setup",
     "clock to output, late": "setup",
     "clock to output, early": "hold",
 }
@@ -95,7 +96,7 @@ PORT_GROUPS = (
     ("req_* in", r"req_.*", "input", "func", INPUT_ARCS),
     ("cpl_* in", r"cpl_.*", "input", "func", INPUT_ARCS),
     ("host_* in", r"host_.*", "input", "func", INPUT_ARCS),
-    ("rst_n", r"rst_n", "input", "func", ("setup",)),
+    ("rst_n", r"rst_n", "input", "func", ("bound",)),
     ("scan_in", r"scan_in.*", "input", "shift", INPUT_ARCS),
     ("req_* out", r"req_.*", "output", "func", OUTPUT_ARCS),
     ("cpl_* out", r"cpl_.*", "output", "func", OUTPUT_ARCS),
@@ -140,7 +141,7 @@ def compare(folder, corner, bar):
                 return [f"no port timing {path.name} at {corner}  FAIL"], 1
             timing[(kind, mode)] = port_timing(path)
     lines = [f"Timing model against flat timing at {corner}, slack at the port with the "
-             f"delivered SDC and no uncertainty, ps; optimism is model minus flat, bar {bar:.1f} ps",
+             f"delivered SDC and no uncertainty, ps. Optimism is model minus flat, bar {bar:.1f} ps.",
              f"{'ports':12s}{'arc':25s}{'mode':>6s}{'timed':>6s}{'flat':>9s}{'model':>9s}"
              f"{'optimism':>10s}  {'port':20s}{'pessimism':>10s}"]
     failures = 0
@@ -177,6 +178,16 @@ def compare(folder, corner, bar):
             failures += bool(verdict)
             lines.append(f"{name:12s}{arc:25s}{mode:>6s}{timed:6d}{flat_worst:9.1f}{model_worst:9.1f}"
                          f"{optimism:+10.1f}  {port:20s}{pessimism:+10.1f}{verdict}")
+    # A port timed flat that no group names would pass unseen.
+    for mode in ("func", "shift"):
+        for port, row in timing[("flat", mode)].items():
+            named = any(row["direction"] == direction and re.fullmatch(pattern, port)
+                        for _, pattern, direction, _, _ in PORT_GROUPS)
+            timed = any(slack(row, check, edge) is not None
+                        for check in ("setup", "hold") for edge in EDGES)
+            if timed and not named:
+                lines.append(f"{port:37s}{mode:>6s}  timed flat, in no group  FAIL")
+                failures += 1
     lines.append("not compared:")
     lines.extend(f"  {reason}" for reason in NOT_COMPARED)
     return lines, failures
