@@ -576,6 +576,14 @@ The limits below apply to the views and to the figures of this note.
   (160 to 236 ps).
 - The models read the functional bound on ``scan_in`` some 240 ps optimistic
   at SS, so the chain ports must be timed in shift (section 8).
+- The early clock-to-output tables are told apart only by their ``sdf_cond``,
+  and the timer must take the larger of the two arcs for setup and the
+  smaller for hold, as the layout tool's timer does. Other timers were not
+  tried.
+- The check compares slack at the ports, not the slew that the model gives at
+  an output. That slew is up to 7.9 ps faster than in flat timing at SS
+  (``host_wr_data[151]``, 107.4 ps flat), which the first cell at the top
+  sees.
 - ``scripts/model_ports.py`` edits the layout tool's model as text and relies
   on that file's form, with each group opening on a line of its own. It fails
   where a correction finds no arc, where an input's hold arcs have no
