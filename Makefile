@@ -187,12 +187,16 @@ DELIVERED    := $(VIEW_FILES) $(VIEW_SDCS) $(VIEWS)/$(TOP).gds $(VIEWS)/clock_re
 
 views: $(VIEWS)/check.txt
 
+# The views describe release 1.1, the ECO's database.
+VIEW_PNR   ?= $(ECO_PNR)
+VIEW_STAGE ?= 7_eco
+
 # One session for each corner, side by side, with a third of the threads
 # each. The SS session also writes the abstract, the netlists and the pin
 # list. The clock report runs first. Each session writes the layout tool's
 # timing model and the port nets' delays, and scripts/model_ports.py
 # writes the delivered model from the two.
-$(VIEW_FILES) &: $(PNR)/6_final.odb flow/views.tcl scripts/extract_spef.tcl scripts/model_ports.py \
+$(VIEW_FILES) &: $(VIEW_PNR)/$(VIEW_STAGE).odb flow/views.tcl scripts/extract_spef.tcl scripts/model_ports.py \
                  sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
 	rm -f $(VIEW_FILES) $(VIEW_RAW)
 	$(call RUN_VIEWS,SS,1) > $(VIEWS)/views_SS.log 2>&1 & ss=$$!; \
@@ -218,14 +222,14 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_FILES) $(SDC_FILES) scripts/resolve_sdc.tcl
 	  > $(VIEWS)/sdc_$*.log 2>&1 || { tail -n 5 $(VIEWS)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^resolve sdc:' $(VIEWS)/sdc_$*.log
 
-$(VIEWS)/$(TOP).gds: $(PNR)/6_final.odb
+$(VIEWS)/$(TOP).gds: $(VIEW_PNR)/$(VIEW_STAGE).odb
 	mkdir -p $(VIEWS)
-	cp $(PNR)/6_final.gds $@
+	cp $(VIEW_PNR)/$(VIEW_STAGE).gds $@
 
-$(VIEWS)/clock_report.txt: $(PNR)/6_final.odb
-	$(MAKE) clock-report CLOCK_STAGE=6_final
+$(VIEWS)/clock_report.txt: $(VIEW_PNR)/$(VIEW_STAGE).odb
+	$(MAKE) clock-report PNR=$(VIEW_PNR) CHECKS=$(VIEWS)/checks CLOCK_STAGE=$(VIEW_STAGE) AS_BUILT=1
 	mkdir -p $(VIEWS)
-	cp $(CHECKS)/clock_report_6_final.txt $@
+	cp $(VIEWS)/checks/clock_report_$(VIEW_STAGE).txt $@
 
 # Every view is read back from a copy in a folder of its own, with the kit's
 # libraries alone. Each SDC is then timed at its corner, after the flow's own
@@ -234,7 +238,7 @@ $(VIEWS)/clock_report.txt: $(PNR)/6_final.odb
 # reads it, and set beside the flat timing at SS, TT and FF. The fast model
 # must have the fast clock-to-output.
 $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
-	cmp $(PNR)/6_final.gds $(VIEWS)/$(TOP).gds
+	cmp $(VIEW_PNR)/$(VIEW_STAGE).gds $(VIEWS)/$(TOP).gds
 	rm -rf $(VIEW_CHECK)
 	mkdir -p $(VIEW_COPY)
 	cp $(DELIVERED) $(VIEW_COPY)

@@ -6,6 +6,11 @@ ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
+# The design review's hazards of 1.0, planted again in the patched copy
+ECO_OLD_FAULTS := conflict_back_to_back link_forward_missing release_pair_lost \
+                  save_dropped_on_read saved_overtaken count_unreserved error_keeps_slot \
+                  credit_in_reset
+
 .PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks eco-base-check eco-signoff
 
 # -----------------------------------------------------------------------------
@@ -14,10 +19,12 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 # A copy of the sources with the change applied. The folder is laid out as
 # the project root is, so that synthesis and the bench run in it unchanged.
+# The 1.0 fault patches are copied to name the patched copy's files.
 eco-sources: $(ECO_SRC)/rtl/rtl.f
 
 $(STAMPS)/eco_sources.sum: FORCE
-	@scripts/stamp $@ rtl/rtl.f $(RTL_FILES) $(wildcard tb/*) $(MODEL_FILES) $(SDC_FILES) $(ECO_PATCHES)
+	@scripts/stamp $@ rtl/rtl.f $(RTL_FILES) $(wildcard tb/*) $(MODEL_FILES) $(SDC_FILES) $(ECO_PATCHES) \
+	  $(foreach fault,$(ECO_OLD_FAULTS),tests/faults/$(fault).patch)
 
 $(ECO_SRC)/rtl/rtl.f: $(STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SRC)
@@ -25,6 +32,12 @@ $(ECO_SRC)/rtl/rtl.f: $(STAMPS)/eco_sources.sum
 	cp -r rtl tb models sdc $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	rm -rf $(ECO)/faults
+	mkdir -p $(ECO)/faults
+	for fault in $(ECO_OLD_FAULTS); do \
+	  sed -e 's#^\(---\|+++\) \([ab]\)/rtl/#\1 \2/$(ECO_SRC)/rtl/#' tests/faults/$$fault.patch \
+	    > $(ECO)/faults/$$fault.patch; \
 	done
 
 eco-sim: $(ECO_SRC)/rtl/rtl.f

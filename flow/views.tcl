@@ -34,7 +34,7 @@ foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db $build/6_final.odb
+read_db $build/$::env(VIEWS_STAGE).odb
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -47,7 +47,7 @@ read_db $build/6_final.odb
 # more capacitance than OpenROAD's on this layout, which cost 13 ps of SS
 # setup slack, so it is not used here.
 set spef $views/${top}_$corner.spef
-exec env EXTRACT_DEF=$build/6_final.def EXTRACT_SPEF=$spef \
+exec env EXTRACT_DEF=$build/$::env(VIEWS_STAGE).def EXTRACT_SPEF=$spef \
   openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit scripts/extract_spef.tcl \
   >@ stdout 2>@ stderr
 read_spef $spef

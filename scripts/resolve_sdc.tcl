@@ -31,7 +31,7 @@ foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db $build/6_final.odb
+read_db $build/$::env(VIEWS_STAGE).odb
 read_spef $views/${top}_$corner.spef
 
 # -----------------------------------------------------------------------------
