@@ -30,7 +30,7 @@ include scripts/checks.mk
 # release 1.1: the functional ECO on the 1.0 database
 include eco/eco.mk
 
-.PHONY: all test ci sim synth floorplan place cts route final gds eco equivalence \
+.PHONY: all test ci sim synth floorplan place cts route final gds fix equivalence \
         check-floorplan check-floorplan-bad early signoff signoff-1.0 release views views-check-bad model clean FORCE
 
 all: final
@@ -57,8 +57,8 @@ $(STAMPS)/route.sum: $(PNR)/4_cts.odb FORCE
 $(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
 	@scripts/stamp $@ $(PNR)/5_route.odb $(FLOW_COMMON) flow/final.tcl scripts/layout_picture.tcl
 
-$(STAMPS)/eco.sum: $(PNR)/6_final.odb FORCE
-	@scripts/stamp $@ $(PNR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl
+$(STAMPS)/fix.sum: $(PNR)/6_final.odb FORCE
+	@scripts/stamp $@ $(PNR)/6_final.odb $(FLOW_COMMON) flow/fix.tcl
 
 # -----------------------------------------------------------------------------
 # Function
@@ -95,7 +95,7 @@ cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 final: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.odb
-eco: $(PNR)/7_eco.odb
+fix: $(PNR)/7_fix.odb
 
 $(PNR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(PNR)
@@ -116,8 +116,8 @@ $(PNR)/6_final.odb: $(STAMPS)/final.sum
 
 # Fixes after sign-off on the final database; FLOW_PARASITICS may name
 # sign-off's parasitics folder.
-$(PNR)/7_eco.odb: $(STAMPS)/eco.sum
-	$(call RUN_LAYOUT,eco)
+$(PNR)/7_fix.odb: $(STAMPS)/fix.sum
+	$(call RUN_LAYOUT,fix)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl: scripted fixes on the routed, filled database
+# fix.tcl: scripted fixes on the routed, filled database
 # =============================================================================
 
 set input_db 6_final
@@ -8,7 +8,7 @@ source flow/setup.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
 source flow/lib/finish.tcl
-run_hook eco
+run_hook fix
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -21,7 +21,7 @@ if {[info exists ::env(FLOW_PARASITICS)]} {
     read_spef -corner $corner $::env(FLOW_PARASITICS)/$file
   }
 } else {
-  read_extracted $build/7_eco_start
+  read_extracted $build/7_fix_start
 }
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -51,7 +51,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 # Placement and routing of the changes
 # -----------------------------------------------------------------------------
 
-route_changes $masters $build/7_eco_drc.rpt
+route_changes $masters $build/7_fix_drc.rpt
 place_fillers
 check_placement
 
@@ -59,8 +59,8 @@ check_placement
 # Views, GDS and timing
 # -----------------------------------------------------------------------------
 
-write_db      $build/7_eco.odb
-write_def     $build/7_eco.def
-write_verilog $build/7_eco.v
-write_merged_gds $build/7_eco
-report_extracted_timing $build/7_eco
+write_db      $build/7_fix.odb
+write_def     $build/7_fix.def
+write_verilog $build/7_fix.v
+write_merged_gds $build/7_fix
+report_extracted_timing $build/7_fix

@@ -138,7 +138,7 @@ release bars. `make model` runs the Murphi models of the lock protocol
 | --- | --- |
 | `make synth` | `build/synth/amo_proxy.v` and cell counts by unit |
 | `make floorplan`, `place`, `cts`, `route`, `final` | `build/pnr/N_stage.odb`, with DEF, netlist, timing report and picture |
-| `make eco` | the scripted ECO stage on the routed database |
+| `make fix` | scripted fixes on the routed 1.0 database |
 | `make checks` | scan flush, four-state reset check, clock report, shares |
 | `make checks-bad`, `check-floorplan-bad` | the bad cases of the own checks, each passing when its check fails |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlists, Liberty and SPEF for each corner, pin list, SDC for each mode and corner, clock report, models against flat timing |
