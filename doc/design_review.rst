@@ -278,3 +278,71 @@ run stops before a wrong ``COUNT`` can be read. In a build without
 assertions the same run fails on its ``COUNT`` reads. The patch of finding 16
 exceeds the overtaking limit by only two completions, so the bench catches it
 with a small margin.
+
+4. Review of the 1.1 ECO
+========================
+
+The plan of the 1.1 change (permission refusals complete with completer
+abort, made as an ECO on the routed 1.0 database) was reviewed in the same
+way before the change was made. The five faults below carry the numbers of
+that review, 13 to 17, with the release in front. The last column names the
+check or run that covers each on the ECO database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.1-13
+     - With 5% OCV the late and early clock-to-output of one output lie some
+       60 ps apart in flat timing, so a single table per arc is optimistic
+       on one side by 30 ps or more.
+     - high
+     - The models keep the layout tool's late and early clock-to-output tables at
+       nominal delay, and the integration notes give the derate that the top
+       applies (0.95 early, 1.05 late, cell delays only). The views' check
+       reads each model that way against flat timing at SS, TT and FF, with
+       one bar of 2 ps.
+     - ``make views`` and ``views-check-bad`` on the ECO database
+       (``doc/integration.rst``, section 8)
+   * - 1.1-14
+     - Row 3 needs a second bit of the window compare. Without a register
+       it is lost at the edge, and the compare must run again in the decode
+       cycle, on the path that was the block's worst.
+     - medium
+     - ``window_cover`` is loaded beside ``window_ok`` in every cycle, and is
+       built from the 1.0 compare nets. Every net that took a new load is
+       timed before and after the change.
+     - sign-off slack on the ECO database, the ECO's
+       ``7_eco_loads.txt``, the frozen check's added cells
+   * - 1.1-15
+     - The new register takes the decode stage's gated clock, so a refusal
+       after an executed atomic reads a stale cover bit and completes with CA
+       instead of UR.
+     - medium
+     - ``window_cover`` takes the clock net of ``window_ok``, which is free,
+       and its scan chain is chosen by location alone.
+     - sign-off's equiv check against the resynthesized netlist, and the
+       back-to-back streams of the permission cases (``+test=config``)
+   * - 1.1-16
+     - Repair upsizes a 1.0 driver and legalization moves it, so the frozen
+       placement check fails without an ``except``, and a goal taken from
+       the changed nets alone is exceeded when the router reshapes
+       neighbours.
+     - medium
+     - 1.0 cells are locked during legalization and held from resizing
+       during repair, new buffers serve instead, and the goals are upper
+       bounds from the ECO's own counts with about 15% margin, set before
+       the sign-off run.
+     - sign-off's frozen and goals checks on the ECO
+   * - 1.1-17
+     - No two enabled windows of the 1.0 bench overlap, so an RTL that gives
+       CA when any covering window denies the kind passes every run.
+     - medium
+     - Faults for a denying overlap, a disabled covering window and row 3
+       ahead of row 1, with directed cases for each.
+     - sign-off's faults check on the ECO (``eco/README.rst``, section 2)

@@ -34,6 +34,14 @@ sources.
        permission cases (``tb/README.rst``, section 8).
    * - ``faults/``
      - The planted faults of the 1.1 sign-off, below.
+   * - ``registers.txt``
+     - The registers whose next state the RTL patch changes, and for each
+       new one the routed register whose clock and scan enable nets it takes.
+   * - ``design.json``
+     - The design of the 1.1 sign-off: the patched copy's files.
+   * - ``release_1_0.sha256``
+     - The SHA-256 of the 1.0 final DEF, netlist and database of run R13,
+       which ``make eco-base-check`` compares with the rebuilt 1.0 layout.
 
 2. Planted faults
 =================
@@ -112,3 +120,53 @@ sources and the patches but not the copy, so the fault is reversed with
    patch -p1 < eco/faults/row3_given_ur.patch
    (cd build/eco/src && ../../../tools/run_bench.sh "$PWD/../fault" 4)
    patch -p1 -R < eco/faults/row3_given_ur.patch
+
+3. The change on the layout
+===========================
+
+The ECO is made on the routed 1.0 database, whose cells all stay where they
+are. ``make eco-layout`` runs these steps:
+
+1. ``make eco-synth`` synthesizes the patched copy with the 1.0 script.
+2. ``signoff run signoff/amo_proxy.toml --only parasitics`` extracts the 1.0
+   layout as sign-off does, into ``build/eco/signoff_1_0``.
+3. ``scripts/eco_netlist.py`` simulates the 1.0 final netlist and the
+   resynthesized one on the same 4,096 random patterns, with each register,
+   input port and macro output a free variable of the same name in both. For
+   the next state of each register in ``registers.txt`` it writes netlist
+   edits into ``build/eco/patch.tcl``. A net of the new netlist is taken from
+   the routed design where a routed net has the same patterns. Where none has,
+   a tree of up to five AND and OR gates over routed nets of the same leaves
+   is tried, with routed nets whose permission registers are held constant
+   among them. Failing that, the net's own gate is copied. A net that
+   depends on a new register is never taken from the routed design.
+4. ``flow/eco_functional.tcl`` reads the routed 1.0 database and the
+   parasitics of step 2, applies the edits, removes the gates that drove
+   only the old next states, and places the new cells at the mean of their
+   pins with every 1.0 cell locked. Each new register takes the clock and
+   scan enable nets of its neighbour in ``registers.txt`` and is stitched
+   into the scan chain just ahead of the nearest chain register. The paths
+   through the changed nets are repaired with every 1.0 cell held from
+   resizing, so that new buffers and the sizes of new cells do the work.
+   Fill cells that stand where new cells go are removed, the others are put
+   back, and the gaps are filled. The changed nets are routed again
+   incrementally.
+5. The stage writes ``build/eco/pnr/7_eco.*`` (database, DEF, netlist, GDS,
+   extracted timing), ``7_eco_edits.txt`` with the edits,
+   ``7_eco_loads.txt`` with the setup slack through every routed net that
+   took a new load, before and after, and ``7_eco.png`` with the new cells
+   highlighted. It fails if one of those nets misses setup.
+
+Equal patterns are no proof. The sign-off command's equiv check proves the
+ECO's netlist equal to the resynthesized one, and its rtl check compares it
+with the patched RTL.
+
+The 1.0 compare logic merges each window's base compare with its permission
+bits, so no routed net carries a window's bare compare. Copying the compares
+of the resynthesized netlist would have built a second compare tail behind
+the shared part and left ``window_cover`` 355 ps behind it. With the
+permission registers held on, the merged routed nets give the bare compares,
+and the patch copies only the gates from the permission bits to the compare
+outputs, with tie cells at the held pins. ``window_holds`` is kept as nets in
+the RTL, so that each window's term can be found. ``doc/eco.png`` shows the
+new cells, and ``runs/r14_eco_layout.rst`` the trials that led here.
