@@ -171,4 +171,4 @@ if {$short > 0} {
 # -----------------------------------------------------------------------------
 
 exec env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=7_eco \
-  openroad -no_init -no_splash -exit scripts/eco_picture.tcl >@ stdout 2>@ stderr
+  openroad -gui -no_init -no_splash -exit scripts/eco_picture.tcl >@ stdout 2>@ stderr
