@@ -19,14 +19,14 @@ renew them on the 1.1 database.
 1. Hand-off views
 =================
 
-``make views`` writes the views of the final layout (``build/pnr/6_final.odb``)
-into ``build/views``. The table lists them.
+``make views`` writes the views of release 1.1, the ECO's database
+(``build/eco/pnr/7_eco.odb``), into ``build/views``. The table lists them.
 
 ==================================  ===========================================
 File                                Content
 ==================================  ===========================================
 ``amo_proxy.gds``                   routed layout merged with the cells, a copy
-                                    of ``6_final.gds`` (the fake RAMs are empty
+                                    of ``7_eco.gds`` (the fake RAMs are empty
                                     cells)
 ``amo_proxy.lef``                   abstract with the pins, M1 to M7 closed
                                     beyond 2 um of the edge, and the block's
@@ -261,9 +261,12 @@ step.
 ``scan_en`` high shifts the 16 chains on ``clk`` at up to 100 MHz, the
 ``shift`` mode of the constraints. Every flop except the two reset
 synchronizer stages is on a chain, from ``scan_in[i]`` to ``scan_out[i]``, and
-the chains hold 839 or 840 flops (13,427 in all) in the 1.0 layout. The chains
+the chains hold 839 or 840 flops (13,429 in all) in the 1.1 layout. The chains
 invert from stage to stage, so a pattern emerges at ``scan_out`` inverted when
-the chain holds an odd number of flops. The scan flush of the layout shifts
+the chain holds an odd number of flops. Release 1.1 added one register each to
+chains 2 and 9 (``window_cover`` and ``decode_fits``), which now hold 840
+flops, so those two chains shift out the opposite polarity of 1.0, and every
+chain is one flop longer than the list of 1.0 where it took the new one. The scan flush of the layout shifts
 888 cycles through every chain. Clock gates open while ``scan_en`` is high.
 
 ``scan_en`` must be static within each mode, low in function and high for the
