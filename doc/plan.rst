@@ -35,7 +35,11 @@ and the reset synchronizer sit behind the wrappers ``mem_64x256``,
 
 A request is popped from the request FIFO into the header register, decoded
 and window-checked, and then conflict-checked and allocated in one cycle. A
-decode or window failure completes with UR and takes no slot. The conflict
+decode or window failure takes no slot and completes with UR, or from release
+1.1 with CA where enabled windows hold the address but none permits the kind.
+The window check keeps two bits, ``window_ok`` and ``window_cover``, both
+loaded in every cycle, and the decode stage keeps ``decode_fits`` and marks a
+denied atomic in ``decode_op``, from which the completion takes CA. The conflict
 check compares the line address with all ``LOCKS`` slot addresses, ORs the
 matches and decides the stall in the cycle of the allocation, so a same-line
 request in the next cycle already sees the new slot. A miss takes a free slot

@@ -11,7 +11,8 @@ ECO_OLD_FAULTS := conflict_back_to_back link_forward_missing release_pair_lost \
                   save_dropped_on_read saved_overtaken count_unreserved error_keeps_slot \
                   credit_in_reset
 
-.PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks eco-base-check eco-signoff
+.PHONY: eco-sources eco-sim eco-synth eco-patch eco-layout eco-checks eco-checks-bad eco-base-check \
+        eco-signoff
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -116,7 +117,27 @@ $(ECO)/rtl.f: $(ECO_SRC)/rtl/rtl.f
 	sed 's#^#$(abspath $(ECO_SRC))/#' $< > $@
 
 eco-checks: $(ECO_PNR)/7_eco.odb $(ECO)/rtl.f
-	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)
+	status=0; \
+	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS) || status=1; \
+	$(PYTHON) scripts/eco_loads.py $(ECO_PNR)/7_eco_loads.txt || status=1; \
+	exit $$status
+
+# Two bad copies must fail: the loads table with one net short of time, and
+# the 1.0 hashes with one of them changed.
+eco-checks-bad: $(ECO_PNR)/7_eco.odb
+	mkdir -p $(ECO)/bad
+	awk 'NR == 1 { $$3 = "-1.0" } { print }' $(ECO_PNR)/7_eco_loads.txt > $(ECO)/bad/loads.txt
+	if $(PYTHON) scripts/eco_loads.py $(ECO)/bad/loads.txt > $(ECO)/bad/loads.log; then \
+	  echo "eco-checks-bad: the table with a net short of time passed"; exit 1; \
+	fi
+	grep 'FAIL$$' $(ECO)/bad/loads.log
+	sed '0,/^[0-9a-f]/s/^[0-9a-f]/0/;0,/^0/s/^00/01/' eco/release_1_0.sha256 | grep -v '^#' > $(ECO)/bad/release_1_0.sha256
+	! cmp -s $(ECO)/bad/release_1_0.sha256 <(grep -v '^#' eco/release_1_0.sha256)
+	if sha256sum -c $(ECO)/bad/release_1_0.sha256 > $(ECO)/bad/hashes.log 2>&1; then \
+	  echo "eco-checks-bad: the changed 1.0 hash passed"; exit 1; \
+	fi
+	grep 'FAILED' $(ECO)/bad/hashes.log
+	@echo "eco-checks-bad: the two bad copies failed, as they must"
 
 # The 1.0 layout, rebuilt from its sources, must equal release 1.0's.
 eco-base-check: $(PNR)/6_final.odb
@@ -133,6 +154,7 @@ define ECO_SIGNOFF_RUN
 	failed=0; \
 	$(MAKE) eco-base-check || failed=1; \
 	$(MAKE) -k eco-checks || failed=1; \
+	$(MAKE) eco-checks-bad || failed=1; \
 	$(1) \
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(2) || failed=1; \
 	$(MAKE) sram-power-check POWER_REPORT=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \

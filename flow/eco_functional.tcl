@@ -150,6 +150,7 @@ report_extracted_timing $build/7_eco
 
 # Every net that took a new load, with the worst setup slack through its
 # driver before the change (sign-off parasitics) and after it (extracted).
+# scripts/eco_loads.py judges the table.
 set loads [open $build/7_eco_loads.txt w]
 set short 0
 dict for {name before} $::eco_taken {
@@ -162,9 +163,6 @@ dict for {name before} $::eco_taken {
 }
 puts $loads "nets [dict size $::eco_taken], short of time $short"
 close $loads
-if {$short > 0} {
-  error "eco: $short nets that took a new load miss setup"
-}
 
 # -----------------------------------------------------------------------------
 # Picture
