@@ -170,3 +170,45 @@ and the patch copies only the gates from the permission bits to the compare
 outputs, with tie cells at the held pins. ``window_holds`` is kept as nets in
 the RTL, so that each window's term can be found. ``doc/eco.png`` shows the
 new cells, and ``runs/r14_eco_layout.rst`` the trials that led here.
+
+4. Sign-off of the ECO
+======================
+
+``signoff/amo_proxy_eco.toml`` signs off release 1.1. It includes the same
+locked limits as 1.0, takes the patched copy as its design
+(``eco/design.json``), the resynthesized netlist as the reference of its
+equiv check, and the ECO's DEF and GDS as its layout. Its frozen table
+compares the ECO's layout with the 1.0 final DEF and keeps ports, pins, pin
+order, outline, placement and the clock tree. Its ``except`` list names the
+three gates that the sweep removes and the two new registers, which are new
+sinks of the clock tree. Its goals bound the cells added, removed, resized
+and moved and the nets rerouted. The bounds were set from the ECO's counts
+of R14 before its sign-off run, with about 15% in hand, since the router
+also reshapes neighbouring nets (201 nets rerouted in a trial of the frozen
+check, against 174 that the stage routes again). Its faults are the five of
+section 2 and the eight review hazards of 1.0, which ``make eco-sources``
+copies from ``tests/faults`` with the paths of the patched copy.
+
+The targets below run the parts of the ECO.
+
+==========================  ==================================================
+Target                      Result
+==========================  ==================================================
+``make eco-sources``        the patched copy in ``build/eco/src``, and the
+                            1.0 fault patches for it in ``build/eco/faults``
+``make eco-sim``            the bench of the patched copy
+``make eco-synth``          ``build/eco/synth/amo_proxy.v``
+``make eco-patch``          ``build/eco/patch.tcl`` and ``patch.txt``
+``make eco-layout``         ``build/eco/pnr/7_eco.*``, through the 1.0 layout
+``make eco-base-check``     the rebuilt 1.0 layout against the hashes of R13
+``make eco-checks``         the own checks on the ECO's database, and the
+                            setup slack through every net that took a load
+``make eco-checks-bad``     their bad copies, which must fail
+``make eco-signoff``        the hash check, the own checks and their bad
+                            copies, and the whole sign-off of 1.1
+==========================  ==================================================
+
+``make signoff`` signs off 1.0 from its sources and 1.1 from the 1.0
+database and the patches, side by side with ``make -j2``. ``make release``
+does what ``make eco-signoff`` does, writes and checks the hand-off views of
+the ECO's database, and applies the release bars.
