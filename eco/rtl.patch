@@ -1,16 +1,17 @@
 diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
 --- a/rtl/amo_ingress.sv	2026-12-22 03:03:25.964861127 +0000
-+++ b/rtl/amo_ingress.sv	2026-12-22 03:25:27.290186198 +0000
-@@ -329,6 +329,8 @@
++++ b/rtl/amo_ingress.sv	2026-12-22 04:48:37.605040705 +0000
+@@ -329,6 +329,9 @@
    logic       aligned;
    logic       upper_zero;
    logic [7:0] window_hit;
++  // kept as nets, so that an ECO on the 1.0 layout finds each window's term
 +  (* keep *) logic [7:0] window_holds;
 +  logic       atomic_fits;
    logic       atomic_ok;
    logic [1:0] op_code;
    logic [1:0] size_code;
-@@ -357,20 +359,24 @@
+@@ -357,20 +360,24 @@
        permitted = (is_fetch_add && window_ctrl[w][1])
                 || (is_swap && window_ctrl[w][2])
                 || (is_compare_swap && window_ctrl[w][3]);
@@ -40,7 +41,7 @@ diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -381,8 +387,14 @@
+@@ -381,8 +388,14 @@
      end
    end
  
@@ -57,7 +58,7 @@ diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
    assign size_code = head_size == 4'd2 ? SIZE_4 : head_size == 4'd3 ? SIZE_8 : SIZE_16;
  
    // operands replicated across 128 bits so every ALU lane finds its half
-@@ -405,6 +417,7 @@
+@@ -405,6 +418,7 @@
    logic              direct_fire;
    logic              decode_clock;
    logic              decode_atomic;
@@ -65,7 +66,7 @@ diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
    logic              decode_config;
    logic              decode_config_write;
    logic [1:0]        decode_op;
-@@ -439,6 +452,7 @@
+@@ -439,6 +453,7 @@
  
    always_ff @(posedge decode_clock) begin
      decode_atomic       <= atomic_ok;
@@ -73,7 +74,7 @@ diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
      decode_config       <= is_config;
      decode_config_write <= head_kind == KIND_CONFIG_WRITE;
      decode_op           <= op_code;
-@@ -464,7 +478,9 @@
+@@ -464,7 +479,9 @@
    assign direct_valid       = decode_valid && !decode_atomic;
    assign direct_requester   = decode_requester;
    assign direct_tag         = decode_tag;
@@ -86,7 +87,7 @@ diff -ru a/rtl/amo_ingress.sv b/rtl/amo_ingress.sv
    assign direct_count_index = decode_config ? config_count_index : decode_requester;
 diff -ru a/rtl/amo_pkg.sv b/rtl/amo_pkg.sv
 --- a/rtl/amo_pkg.sv	2026-12-22 03:03:25.965007330 +0000
-+++ b/rtl/amo_pkg.sv	2026-12-22 03:18:22.999719180 +0000
++++ b/rtl/amo_pkg.sv	2026-12-22 04:48:37.421136394 +0000
 @@ -30,6 +30,10 @@
    localparam logic [1:0] OP_SWAP         = 2'd1;
    localparam logic [1:0] OP_COMPARE_SWAP = 2'd2;

@@ -3,7 +3,7 @@ address turns a row-4 refusal (UR) into a row-3 refusal (CA).
 
 --- a/build/eco/src/rtl/amo_ingress.sv
 +++ b/build/eco/src/rtl/amo_ingress.sv
-@@ -359,10 +359,9 @@
+@@ -360,10 +360,9 @@
        permitted = (is_fetch_add && window_ctrl[w][1])
                 || (is_swap && window_ctrl[w][2])
                 || (is_compare_swap && window_ctrl[w][3]);

@@ -3,7 +3,7 @@ denies its kind, even when another window that holds it permits the kind.
 
 --- a/build/eco/src/rtl/amo_ingress.sv
 +++ b/build/eco/src/rtl/amo_ingress.sv
-@@ -375,7 +375,7 @@
+@@ -376,7 +376,7 @@
    logic window_stale;
  
    always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ window that denies its kind completes with CA instead of UR.
 
 --- a/build/eco/src/rtl/amo_ingress.sv
 +++ b/build/eco/src/rtl/amo_ingress.sv
-@@ -452,7 +452,7 @@
+@@ -453,7 +453,7 @@
  
    always_ff @(posedge decode_clock) begin
      decode_atomic       <= atomic_ok;

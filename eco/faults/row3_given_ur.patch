@@ -3,7 +3,7 @@ kind) completes with UR, as every window refusal did in release 1.0.
 
 --- a/build/eco/src/rtl/amo_ingress.sv
 +++ b/build/eco/src/rtl/amo_ingress.sv
-@@ -478,9 +478,7 @@
+@@ -479,9 +479,7 @@
    assign direct_valid       = decode_valid && !decode_atomic;
    assign direct_requester   = decode_requester;
    assign direct_tag         = decode_tag;

@@ -3,7 +3,7 @@ window holds (row 4) completes with CA instead of UR.
 
 --- a/build/eco/src/rtl/amo_ingress.sv
 +++ b/build/eco/src/rtl/amo_ingress.sv
-@@ -391,7 +391,7 @@
+@@ -392,7 +392,7 @@
    // the next stage reads from decode_fits.
    assign atomic_fits = size_ok && aligned && upper_zero;
    assign atomic_ok   = atomic_fits && window_ok;
