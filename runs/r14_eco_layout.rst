@@ -2,13 +2,14 @@
 R14: First layout of the 1.1 ECO
 ==============================================
 
-This run is ``make eco-checks THREADS=4`` on commit a307b26 with the working
-files of commit bd608cb's ECO stage, on the 1.0 build of R10. Make copied
-and patched the sources, synthesized the patched copy, ran the sign-off
-command's parasitics of 1.0, wrote the netlist patch and ran the ECO stage on
-the routed 1.0 database, and then the own checks on the ECO's database. A
-later run of the stage at 8 threads wrote the same DEF and netlist, byte for
-byte.
+This run is ``make eco-checks THREADS=4`` on the working tree after commit
+a307b26, with the ECO stage and patch script of commit 8cda279 (later
+commits change only the stage's report and picture), on the 1.0 build of
+R10. Make copied and patched the sources, synthesized the patched copy, ran
+the sign-off command's parasitics of 1.0, wrote the netlist patch and ran the
+ECO stage on the routed 1.0 database, and then the own checks on the ECO's
+database. The stage at 8 threads, and R15 from a clean checkout of c905520,
+wrote the same DEF, byte for byte.
 
 1. Trials
 =========
