@@ -8,13 +8,12 @@ its signal pins on three die edges, its supply pins on M9, and views for
 timing and placement at the chip level. This note gives what the port
 integrator needs beyond the interface and register specification
 (*amo_proxy: Interface and Register Specification*). Figures measured on the
-views come from ``make views`` in run R13, the release run of 1.0, whose
-layout is byte for byte that of R09. The views of R13 equal, apart from
-folder names in the check's log, those that ``make views`` wrote earlier from
-the same layout. The timing models and their comparison with flat timing
-(sections 1 and 8) are those of release 1.1, and their figures come from
-``make views`` on the 1.0 database at commit 2b86155. The release run will
-renew them on the 1.1 database.
+views come from ``make views`` in run R16, the release run of 1.1, on the
+ECO's database. Release 1.1 changed no port, pin or budget of 1.0. It added
+row 3 of the decode order (CA, *amo_proxy: Interface and Register
+Specification*, section 4.1), one flop each on scan chains 2 and 9
+(section 6), and timing models that are read with a stated derate and are
+within 2 ps of flat timing on every arc (section 8).
 
 1. Hand-off views
 =================
@@ -114,7 +113,7 @@ The block is a rectangle of 298.944 by 186.840 um with the long side
 horizontal, as the LEF view gives it. Signals use M1 to M7 inside the block.
 M8 and M9 belong to the chip's power grid, and the block's own straps on M8
 and M9 join it there (section 3). The table gives the pins by edge and layer,
-from ``amo_proxy_pins.csv`` of ``make views`` in R13.
+from ``amo_proxy_pins.csv`` of ``make views`` in R16, equal to that of 1.0.
 
 ===========  ===========================  =====  =====  =====  =====  ===================
 Edge         Ports                        Pins   M4     M5     M6     Span
@@ -188,8 +187,11 @@ ports (the fabric link end and the host port controller) must therefore be
 clocked as late as that mean, which section 7 gives for each corner (260.0 ps
 after the ``clk`` pin at SS, 206.1 ps at TT and 177.5 ps at FF, midway between
 early and late arrival). The table gives the block's insertion from
-``clock_report.txt`` of ``make views`` in R13, late arrival at SS
-and early arrival at FF.
+``clock_report.txt`` of ``make views`` in R13 (1.0), late arrival at SS
+and early arrival at FF. The clock report of 1.1 (R16) gives the same
+figures for the port registers, for all flops 13,431 flops up to 297.3 ps at
+SS, and for the SRAM clock pins figures within 0.1 ps of these, since the
+two new registers sit on existing leaf nets of the tree.
 
 =============================  ====================  ====================
 Clock pins                     SS, late (ps)         FF, early (ps)
@@ -204,8 +206,8 @@ SRAM clock pins (16)           212.6 to 235.5        129.5 to 144.8
 The clock report also gives the skew of each flop group (each clock gate's
 branch and the west, centre and east regions, at most 32.4 ps at SS) and, for
 each SRAM, the mean arrival at the flops that exchange data with it and the
-SRAM clock's offset against them. The SRAM clocks are 48.7 to 56.7 ps early at
-SS and 20.8 to 31.8 ps early at FF. The plan sets the offset at 50 ps, which
+SRAM clock's offset against them. The SRAM clocks are 48.7 to 56.6 ps early at
+SS and 20.8 to 31.8 ps early at FF in 1.1. The plan sets the offset at 50 ps, which
 balances the setup budgets into and out of the SRAMs and gives hold margin into
 them (*amo_proxy: Block Implementation Plan*, section 4.2). These offsets rest
 on the typical-only SRAM views, so they are estimates.
@@ -303,25 +305,28 @@ the mean arrival at the registers, and the delivered files count them from the
 ideal edge at the ``clk`` pin. The arrival is added to each input delay, late
 to ``-max`` and early to ``-min``, and subtracted from each output delay, early
 from ``-max`` and late from ``-min``. The table gives the reference of each
-corner, from ``make views`` in R13.
+corner, from ``make views`` in R16.
 
 ======  ========================================================  ======  ======  ==============
 Corner  Reference register                                        Early   Late    Mean of the
                                                                   (ps)    (ps)    registers (ps)
 ======  ========================================================  ======  ======  ==============
-SS      ``u_conflict.tail[68]$_DFFE_PP_``                         239.2   280.8   260.0
-TT      ``u_completion.saved_entry[1186]$_DFFE_PP_``              191.0   221.3   206.1
-FF      ``u_conflict.g_line_group[0].group_line[105]$_DFFE_PP_``  164.3   190.8   177.5
+SS      ``u_completion.saved_entry[350]$_DFFE_PP_``               240.5   279.5   260.0
+TT      ``u_issue.deferred_read_slot[3]$_DFFE_PP_``               190.2   222.1   206.1
+FF      ``u_alu.stage1_merged[65]$_DFF_P_``                       164.3   190.8   177.6
 ======  ========================================================  ======  ======  ==============
 
-At SS the fabric inputs therefore have ``-max 780.766`` and ``-min 239.211``,
-the fabric outputs ``-max 260.789`` and ``-min -280.766``, and the host ports
+At SS the fabric inputs therefore have ``-max 779.453`` and ``-min 240.548``,
+the fabric outputs ``-max 259.452`` and ``-min -279.453``, and the host ports
 100 ps less on each ``-max``. The mean is midway between early and late
-arrival.
+arrival. The flow takes the register nearest the mean, which the ECO's two
+new flops moved, so the resolved delays of 1.1 differ from those of 1.0 by up
+to 1.3 ps (``-max 780.766`` and ``-min 239.211`` at SS in 1.0). The budgets
+counted from the mean are unchanged.
 
 The read-back check times every delivered file on the netlist and SPEF of the
 copy, after the flow's own file in a session of the same kind. The table gives
-the worst slack of both, from ``make views`` in R13. The flow's
+the worst slack of both, from ``make views`` in R16. The flow's
 file was read with its drivers, as sign-off reads it, so these figures differ
 from those of the model sessions in ``amo_proxy_*.timing.rpt``, which have none.
 
@@ -329,12 +334,12 @@ from those of the model sessions in ``amo_proxy_*.timing.rpt``, which have none.
 Mode    Corner  Setup (ps)                  Hold (ps)
                 flow          delivered     flow          delivered
 ======  ======  ============  ============  ============  ============
-func    SS      +51.2         +51.2         +21.7         +21.7
-func    TT      +218.3        +218.3        +15.7         +15.7
-func    FF      +301.4        +301.4        +9.8          +9.8
+func    SS      +28.6         +28.6         +21.7         +21.7
+func    TT      +217.5        +217.5        +15.7         +15.7
+func    FF      +301.4        +301.4        +10.0         +10.0
 shift   SS      +471.2        +471.2        +21.7         +21.7
 shift   TT      +483.7        +483.7        +15.7         +15.7
-shift   FF      +487.4        +487.4        +9.8          +9.8
+shift   FF      +487.4        +487.4        +10.0         +10.0
 ======  ======  ============  ============  ============  ============
 
 The worst slacks are equal. Input paths are equal too, group by group.
@@ -423,7 +428,8 @@ model is written, so the model holds the hold arcs of the chain inputs that
 shift needs, and the delivered functional SDC drops them again.
 
 The table gives the corrections, from ``make views`` on the 1.0 database at
-commit 2b86155.
+commit 2b86155. The ECO changed no port net, and R16 wrote the same
+corrections to 0.1 ps.
 
 ==============================  ===============================  =======  =======  =======
 Arcs                            Added to the tables              SS (ps)  TT (ps)  FF (ps)
@@ -445,13 +451,31 @@ budget, the functional mode for the link and host ports and ``rst_n``, and
 shift for the chain ports. An arc that is optimistic by more than 2 ps fails
 the check (*the plan of the 1.1 change*, section 4).
 
-The table gives the comparison at SS, from ``make views`` on the 1.0 database
-at commit 2b86155. Slacks are the worst of each group, optimism is the
+The table gives the comparison at SS, from ``make views`` in R16 on the 1.1
+database. Slacks are the worst of each group, optimism is the
 largest at one port and pessimism the largest the other way.
 
 ==============  =======================  =====  ======  ======  =========  ========================  ==========
 Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
                                                 (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    264.4   264.4   +0.0       ``req_valid``             -4.9
+``req_*`` in    hold                     257    56.7    54.2    -0.0       ``req_data[199]``         -4.2
+``cpl_*`` in    setup                    1      276.0   276.1   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      96.4    96.3    -0.2       ``cpl_credit``            -0.2
+``host_*`` in   setup                    522    93.1    86.5    +0.0       ``host_rsp_data[359]``    -11.1
+``host_*`` in   hold                     522    68.8    66.0    -0.1       ``host_rsp_data[310]``    -6.7
+``rst_n``       bound                    1      471.2   470.6   -0.6       ``rst_n``                 -0.6
+``scan_in``     setup (shift)            16     5585.7  5585.7  +0.0       ``scan_in[15]``           -2.6
+``scan_in``     hold (shift)             16     90.5    90.3    -0.2       ``scan_in[8]``            -1.9
+``req_*`` out   clock to output, late    1      188.6   188.0   -0.6       ``req_credit``            -0.6
+``req_*`` out   clock to output, early   1      158.7   158.7   +0.0       ``req_credit``            +0.0
+``cpl_*`` out   clock to output, late    257    251.4   251.1   +0.0       ``cpl_data[133]``         -0.6
+``cpl_*`` out   clock to output, early   257    78.6    78.6    +0.1       ``cpl_data[17]``          -0.3
+``host_*`` out  clock to output, late    669    162.9   162.4   +0.9       ``host_wr_data[126]``     -0.8
+``host_*`` out  clock to output, early   669    60.5    60.6    +0.3       ``host_wr_data[151]``     -0.9
+``scan_out``    late (shift)             16     5699.1  5699.2  +0.3       ``scan_out[10]``          -0.4
+``scan_out``    early (shift)            16     102.8   102.7   +0.1       ``scan_out[1]``           -0.4
 ==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    263.1   263.1   +0.0       ``req_valid``             -4.9
 ``req_*`` in    hold                     257    55.4    52.9    -0.0       ``req_data[199]``         -4.2
@@ -478,6 +502,24 @@ The table gives the comparison at TT, from the same run.
 Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
                                                 (ps)    (ps)    (ps)                                 (ps)
 ==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    345.0   340.7   +0.0       ``req_valid``             -5.2
+``req_*`` in    hold                     257    33.2    30.5    -0.1       ``req_data[14]``          -3.6
+``cpl_*`` in    setup                    1      348.3   348.3   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      57.4    57.2    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    247.5   243.8   +0.0       ``host_rsp_data[359]``    -9.5
+``host_*`` in   hold                     522    36.4    35.8    -0.1       ``host_rsp_data[395]``    -8.0
+``rst_n``       bound                    1      483.7   483.3   -0.4       ``rst_n``                 -0.4
+``scan_in``     setup (shift)            16     5718.5  5718.6  +0.0       ``scan_in[13]``           -2.6
+``scan_in``     hold (shift)             16     50.2    50.0    -0.1       ``scan_in[11]``           -1.8
+``req_*`` out   clock to output, late    1      282.3   281.9   -0.3       ``req_credit``            -0.4
+``req_*`` out   clock to output, early   1      99.6    99.5    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    334.0   333.8   +0.1       ``cpl_data[133]``         -0.4
+``cpl_*`` out   clock to output, early   257    47.8    47.7    -0.1       ``cpl_data[29]``          -0.4
+``host_*`` out  clock to output, late    669    282.9   282.7   +0.8       ``host_wr_data[126]``     -0.5
+``host_*`` out  clock to output, early   669    38.2    38.1    +0.1       ``host_wr_data[151]``     -0.8
+``scan_out``    late (shift)             16     5790.7  5790.7  +0.2       ``scan_out[10]``          -0.3
+``scan_out``    early (shift)            16     61.7    61.5    -0.1       ``scan_out[1]``           -0.4
+==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    345.8   341.5   +0.0       ``req_valid``             -5.2
 ``req_*`` in    hold                     257    34.0    31.3    -0.1       ``req_data[111]``         -3.6
 ``cpl_*`` in    setup                    1      349.1   349.1   +0.0       ``cpl_credit``            +0.0
@@ -502,6 +544,24 @@ The table gives the comparison at FF, from the same run.
 ==============  =======================  =====  ======  ======  =========  ========================  ==========
 Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
                                                 (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    380.4   377.1   +0.0       ``req_valid``             -4.2
+``req_*`` in    hold                     257    20.8    17.9    -0.1       ``req_data[133]``         -4.6
+``cpl_*`` in    setup                    1      382.6   382.6   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      38.2    38.1    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    331.4   328.9   +0.0       ``host_rsp_data[143]``    -7.9
+``host_*`` in   hold                     522    20.5    19.8    -0.1       ``host_rsp_data[148]``    -9.8
+``rst_n``       bound                    1      487.4   487.1   -0.3       ``rst_n``                 -0.3
+``scan_in``     setup (shift)            16     5793.3  5793.3  +0.0       ``scan_in[15]``           -2.4
+``scan_in``     hold (shift)             16     26.8    26.6    -0.1       ``scan_in[10]``           -2.0
+``req_*`` out   clock to output, late    1      334.4   334.0   -0.3       ``req_credit``            -0.3
+``req_*`` out   clock to output, early   1      66.6    66.5    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    377.2   376.8   +0.1       ``cpl_data[121]``         -0.4
+``cpl_*`` out   clock to output, early   257    29.9    29.8    -0.1       ``cpl_data[216]``         -0.3
+``host_*`` out  clock to output, late    669    352.8   352.7   +0.5       ``host_wr_data[218]``     -0.4
+``host_*`` out  clock to output, early   669    26.2    26.2    +0.1       ``host_wr_data[151]``     -0.6
+``scan_out``    late (shift)             16     5840.6  5840.5  -0.0       ``scan_out[10]``          -0.3
+``scan_out``    early (shift)            16     38.6    38.4    -0.1       ``scan_out[1]``           -0.4
 ==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    380.4   377.1   +0.0       ``req_valid``             -4.2
 ``req_*`` in    hold                     257    20.8    17.9    -0.1       ``req_data[201]``         -4.6
@@ -565,7 +625,7 @@ The limits below apply to the views and to the figures of this note.
 - The fake RAMs are empty cells in the GDS, and sign-off's drc and lvs take
   them as their LEF pins.
 - The DRC of the sign-off command runs on windows that it draws (114 of 570 in
-  R13), so it samples the die and does not cover all of it.
+  R13 and R15), so it samples the die and does not cover all of it.
 - The SPEF of the three corners is one extraction, since the kit has one set
   of rules, so the views have no RC corners.
 - The timing models hold only as section 8 reads them, with the model's cell
