@@ -161,18 +161,20 @@ times its accesses per cycle on the workload, and never less than the SRAM
 view's own power (*amo_proxy: Block Implementation Plan*, section 8). At the
 chip level the drop of the chip's grid and that of the block add, so the chip
 must keep its own share within the rest of the budget. The table gives the
-split with the block's figure of the release run R13.
+split with the block's figure of release 1.1 from the sign-off of run R15
+(release 1.0, run R13, gave 1.16% and 0.93%).
 
 ==========================================  ===============  ===============
 Share                                       VDD              VSS
 ==========================================  ===============  ===============
 Budget per rail                             3.00% (21 mV)    3.00% (21 mV)
-Block, static, from its M9 pins (R13)       1.16% (8.1 mV)   0.93% (6.5 mV)
-Left for the chip, bumps to the M9 pins     1.84% (12.9 mV)  2.07% (14.5 mV)
+Block, static, from its M9 pins (R15)       1.16% (8.1 mV)   0.92% (6.4 mV)
+Left for the chip, bumps to the M9 pins     1.84% (12.9 mV)  2.08% (14.6 mV)
 ==========================================  ===============  ===============
 
-The block draws 77.7 mW at TT on the workload in R13, 48.6 mW of it in the
-SRAMs (estimate). The worst drop on both rails lies in the standard cells near
+The block draws 77.7 mW at TT on the workload in R15 (77.74 mW for 1.1
+against 77.71 mW for 1.0 in the same run), 48.6 mW of it in the SRAMs
+(estimate). The worst drop on both rails lies in the standard cells near
 the west edge, not at the SRAMs.
 
 4. Clock
@@ -189,7 +191,7 @@ after the ``clk`` pin at SS, 206.1 ps at TT and 177.5 ps at FF, midway between
 early and late arrival). The table gives the block's insertion from
 ``clock_report.txt`` of ``make views`` in R13 (1.0), late arrival at SS
 and early arrival at FF. The clock report of 1.1 (R16) gives the same
-figures for the port registers, for all flops 13,431 flops up to 297.3 ps at
+figures for the port registers, for all 13,431 flops up to 297.3 ps at
 SS, and for the SRAM clock pins figures within 0.1 ps of these, since the
 two new registers sit on existing leaf nets of the tree.
 

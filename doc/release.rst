@@ -1,41 +1,51 @@
 =====================================
-amo_proxy: Release 1.0
+amo_proxy: Releases
 =====================================
 
-Release 1.0 of the remote atomics proxy is the routed flat block at commit
-a218404, tagged ``v1.0``. It holds the RTL with its testbench, the
-constraints, the layout scripts and the sign-off configuration, from which
-``make`` rebuilds the layout and every hand-off view. The release was signed
-off by run R13, ``make release`` from a fresh clone of that commit, which
-ended in SIGNOFF PASS under the release bars with nothing open.
+Release 1.1 of the remote atomics proxy is release 1.0 with one functional
+change, made as an ECO on the routed 1.0 database, at commit 476d0b1, tagged
+``v1.1``. An atomic whose address enabled windows hold, but none of them with
+its kind permitted, completes with completer abort (CA) instead of UR
+(*amo_proxy: Interface and Register Specification*, section 4.1). The 1.0
+sources are unchanged, and ``make`` still rebuilds the 1.0 layout byte for
+byte. The release was signed off by run R16, ``make release`` from a fresh
+clone of that commit, which ended in SIGNOFF PASS under the release bars with
+nothing open. Release 1.0 (section 5) stays buildable from the same tree.
 
 1. Contents
 ===========
 
-The sources of the release are listed below.
+The sources of the release are listed below. The 1.0 folders are unchanged
+apart from documents, and the change is held in ``eco/``.
 
 ==============================  ==============================================
 Folder                          Content
 ==============================  ==============================================
-``rtl/``                        RTL of the block, six units, the top and the
-                                SRAM wrappers (``rtl/rtl.f`` lists the files)
+``rtl/``                        RTL of 1.0, six units, the top and the SRAM
+                                wrappers (``rtl/rtl.f`` lists the files)
+``eco/``                        the 1.1 change: RTL and bench patches, the
+                                registers that it changes, planted faults,
+                                the 1.1 design and the 1.0 hashes
 ``models/``                     models of the SRAM macros and the clock gate
                                 cell, for simulation
-``tb/``                         self-checking testbench, reference model and
-                                its twelve runs
+``tb/``                         self-checking testbench of 1.0, reference
+                                model and its twelve runs
 ``sdc/``                        constraints of the functional and shift modes
-``flow/``                       layout scripts, one for each stage
-``scripts/``                    own checks, view writers and their checks
+``flow/``                       layout scripts, one for each stage, and the
+                                ECO stage with its edits
+``scripts/``                    own checks, the ECO's netlist patch, view
+                                writers and their checks
 ``tests/``                      inputs of the own checks and the planted
-                                faults of sign-off
-``signoff/``                    sign-off configuration, with the locked limits
+                                faults of 1.0
+``signoff/``                    sign-off configurations of 1.0 and 1.1, with
+                                the locked limits
 ``model/``                      Murphi models of the lock protocol
 ``tools/``                      commands of the synthesis, layout, simulation
                                 and proof tools, with their versions
 ==============================  ==============================================
 
 The hand-off views are built, not committed. ``make views`` writes them into
-``build/views`` from the final database, as the table gives.
+``build/views`` from the ECO's database, as the table gives.
 
 ==================================  ==========================================
 View                                File
@@ -55,72 +65,81 @@ Models against flat timing          ``amo_proxy_arcs.txt``
 Read-back check                     ``check.txt``
 ==================================  ==========================================
 
-*amo_proxy: Integration Notes* describes each view, its read-back check and
-the figures that the port integrator needs.
+*amo_proxy: Integration Notes* describes each view, how the top reads the
+timing models, their read-back check and the figures that the port
+integrator needs.
 
 2. Rebuilding
 =============
 
-``make release THREADS=8`` in a fresh clone rebuilds the whole release. The
-layout repeats exactly only at a fixed thread count, and 1.0 was built at
-8 threads. ``SIGNOFF_JOBS`` sets the cores of the sign-off command apart from
-the layout's. The targets below rebuild one part each.
+``make release THREADS=8`` in a fresh clone rebuilds release 1.1: the 1.0
+layout from the RTL, which must match the hashes of run R13, then the ECO on
+it, the own checks, the views and the sign-off under the release bars. The
+layout repeats exactly only at a fixed thread count, and both releases were
+built at 8 threads. ``SIGNOFF_JOBS`` sets the cores of the sign-off command
+apart from the layout's. The targets below rebuild one part each.
 
 ==========================  ==================================================
 Target                      Result
 ==========================  ==================================================
-``make synth``              ``build/synth/amo_proxy.v``
-``make final``              ``build/pnr/6_final.odb``, with its DEF, netlist,
-                            GDS and picture, through every stage before it
-``make views``              the hand-off views and their check
-``make checks``             scan flush, reset check, clock report and shares
-``make checks-bad``         the bad cases of the own checks
-``make signoff``            the own checks, their bad cases and the whole
-                            sign-off run
-``make release``            the same with the views, under the release bars
+``make final``              the 1.0 layout, ``build/pnr/6_final.odb``, with
+                            its DEF, netlist, GDS and picture
+``make eco-layout``         the 1.1 layout, ``build/eco/pnr/7_eco.odb``, with
+                            its DEF, netlist, GDS and picture
+``make views``              the hand-off views of 1.1 and their check
+``make eco-checks``         the own checks on the 1.1 database
+``make signoff``            both sign-offs: 1.0 from its sources and 1.1 from
+                            the 1.0 database and the patches
+``make release``            the 1.1 sign-off with the views, under the
+                            release bars
 ==========================  ==================================================
 
-The rebuild needs the installed sign-off command, OpenROAD, KLayout,
-Verilator, Python 3 and the four implementation tools of ``tools/README.rst``.
+``eco/README.rst`` lists the targets of the ECO's steps. The rebuild needs
+the installed sign-off command, OpenROAD, KLayout, Verilator, Python 3 and
+the four implementation tools of ``tools/README.rst``.
 
 3. Sign-off
 ===========
 
-Run R13 signed off the release. It was ``make release THREADS=8
-SIGNOFF_JOBS=4`` from a fresh clone of commit a218404, with an empty
-environment and an empty build folder, and took 94 minutes. The layout was
-rebuilt byte for byte as in R09, the own checks passed and their bad cases
-failed as they must, the views passed their read-back check, and the sign-off
-command ended as below.
+Run R16 signed off the release. It was ``make release THREADS=8
+SIGNOFF_JOBS=4`` from a fresh clone of commit 476d0b1, with an empty
+environment and an empty build folder. In the same make run, the 1.0 layout
+rebuilt to the hashes of release 1.0 (``make eco-base-check``), the ECO wrote
+the same DEF as in R14 and R15, the own checks on both databases and their
+bad cases passed, and ``make views`` wrote the views of 1.1, whose check
+passed (no model arc optimistic by more than 0.9 ps against flat timing at
+SS, TT and FF) while its five bad copies failed as they must. The sign-off
+command ended in SIGNOFF PASS under ``--release`` with 31 checks passed:
+record matched 18 of 18 figures of ``runs/signoff.csv``, faults caught 13 of
+13 planted faults and goals met 8 of 8; antenna, rebuilt and levels had
+nothing to judge. The run took 129 minutes at 8 threads.
 
-.. code-block:: text
+Run R15, ``make -j2 signoff`` with ``--record`` from a fresh clone of commit
+c905520, which holds the same design, signed off both configurations side by
+side: 1.0 with 29 checks passed and 1.1 with 30. ``runs/signoff.csv`` holds
+the figures of both from R15. The table gives the main figures of 1.1 beside
+those of 1.0 from the same run.
 
-   PASS  slack        42 of 42 items passed, 933 s
-   PASS  faults       14 of 14 items passed, 402 s
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS amo_proxy: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+==========================================  ======================  ======================
+Figure                                      1.0                     1.1
+==========================================  ======================  ======================
+Setup, func at SS, TT, FF                   +51.4, +217.8, +301.7   +29.0, +217.7, +301.3
+                                            ps                      ps
+Hold, func at SS, TT, FF                    +21.7, +15.6, +9.8 ps   +21.7, +15.6, +10.0 ps
+TNS, every mode and corner                  0                       0
+Clock insertion at SS                       263.8 to 297.2 ps       263.8 to 297.3 ps
+Power at TT, workload (estimate)            77.7 mW                 77.7 mW
+IR drop, VDD and VSS (estimate)             1.16%, 0.93%            1.16%, 0.92%
+Cells added, removed, resized, moved        none                    87, 3, 0, 0
+Nets rerouted                               none                    201
+Registers on the scan chains                13,427                  13,429
+==========================================  ======================  ======================
 
-Nothing was open, and ``signoff/pending`` is empty. Antenna has nothing to
-judge, because the kit's LEF has no antenna rules. Run R12, ``make signoff``
-with ``--record`` from another fresh clone of the same commit, also ended in
-SIGNOFF PASS, and ``runs/signoff.csv`` holds its figures. The table gives the
-main figures of R13.
-
-==========================================  ===========================
-Figure                                      R13
-==========================================  ===========================
-Setup, func at SS, TT, FF                   +51.4, +217.8, +301.7 ps
-Hold, func at SS, TT, FF                    +21.7, +15.6, +9.8 ps
-TNS, every mode and corner                  0
-Clock insertion at SS                       263.8 to 297.2 ps
-Power at TT, workload (estimate)            77.7 mW
-IR drop, VDD and VSS (estimate)             1.16%, 0.93%
-Die                                         298.944 x 186.840 um
-Cells at synthesis                          57,468
-==========================================  ===========================
-
-The records of both runs are ``runs/r13_release.rst`` and
-``runs/r12_make_signoff.rst``.
+The frozen check kept ports, pins, pin order, outline, placement and the
+clock tree of 1.0, with the three removed gates and the two new registers
+listed. The goals on the ECO's size, set before the sign-off run, held
+(``signoff/amo_proxy_eco.toml``). The records are ``runs/r16_release.rst``,
+``runs/r15_make_signoff.rst`` and ``runs/r14_eco_layout.rst``.
 
 4. Known weaknesses
 ===================
@@ -128,6 +147,10 @@ The records of both runs are ``runs/r13_release.rst`` and
 The weaknesses below are known at the release. None of them is a failed
 check.
 
+- The ECO cost 22.4 ps of setup WNS at SS, because the new compare terms
+  load the 1.0 compare nets and ``window_cover`` shares their prefix. The
+  worst slew of the functional mode is at an input of a new gate, 0.306 of
+  0.32 ns.
 - Mutant survivor 105 holds an append for one cycle, a delay that the
   interface leaves unbounded, so no bench check can catch it.
 - The fake RAMs have typical-only timing views and no layout. Every path
@@ -138,9 +161,10 @@ check.
   to 48.6 mW against a basis of 32.4 mW.
 - The drc check of the sign-off command runs on the windows that it draws,
   which sample the die.
-- The timing models give clock-to-output at nominal delay, 5% off flat
-  timing, and their input arcs leave out the driver's load on long port nets
-  inside the block (up to 31 ps of setup at SS).
+- The timing models are checked for the SDC's drivers and loads. The
+  ``rst_n`` arc is right only as the SDC's bound, and the models lack the
+  functional bounds of the chain ports (*amo_proxy: Integration Notes*,
+  section 9).
 - The planted counter-queue fault is caught by the block's own assertion
   rather than a bench check, and the overtaking fault by two completions over
   the limit.
@@ -151,3 +175,30 @@ check.
   run.
 - The clock trunk is routed at the least width with double spacing, since the
   kit allows no width between 0.032 and 0.16 um on M6 and M7.
+- The ECO's netlist patch matches nets by random patterns. Its equivalence
+  rests on the sign-off command's proof, not on the patterns.
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit a218404, tagged ``v1.0``, signed off by run R13
+(``make release``, SIGNOFF PASS under the release bars, 30 checks passed, 94
+minutes) and run R12 (``make signoff`` with ``--record``). Its layout is the
+one that ``make final`` builds from this tree, which ``make eco-base-check``
+compares with the hashes of R13. Its sign-off configuration is
+``signoff/amo_proxy.toml``, which ``make signoff`` still runs. The table
+gives its main figures.
+
+==========================================  ===========================
+Figure                                      R13
+==========================================  ===========================
+Setup, func at SS, TT, FF                   +51.4, +217.8, +301.7 ps
+Hold, func at SS, TT, FF                    +21.7, +15.6, +9.8 ps
+TNS, every mode and corner                  0
+Power at TT, workload (estimate)            77.7 mW
+IR drop, VDD and VSS (estimate)             1.16%, 0.93%
+Die                                         298.944 x 186.840 um
+Cells at synthesis                          57,468
+==========================================  ===========================
+
+Its records are ``runs/r13_release.rst`` and ``runs/r12_make_signoff.rst``.
