@@ -48,7 +48,9 @@ shift setup +471.2, +483.7 and +487.4 ps, TNS 0 everywhere, 87 cells added,
 
 The machine that ran R16 was replaced before the run's log and reports were
 copied into the repository, so this record has no excerpt of them. Its
-figures above are those read off the run's report and log at its end.
+figures above are those read off the run's report and log at its end. Run
+R17 repeated the same target on the same commit on the new machine; its
+record holds the excerpts.
 
 The drc check ran on 114 of the die's 570 windows. The SRAM views are
 typical-only, so every figure through them and the power and IR drop are

@@ -32,7 +32,8 @@ hand-off views and passed their check and its five bad cases, and ended in
 **SIGNOFF PASS** under `--release` with 31 checks passed, among them record
 (18 of 18 against `runs/signoff.csv`), faults (13 of 13) and goals (8 of 8);
 antenna, rebuilt and levels had nothing to judge. It took 129 minutes at 8
-threads. Run R15 was `make -j2 signoff` with `--record`
+threads. Run R17 repeated it on a replaced machine with the same result
+([runs/r17_release_repeat.rst](runs/r17_release_repeat.rst)). Run R15 was `make -j2 signoff` with `--record`
 from a fresh clone of c905520, the same design: both configurations ended in
 **SIGNOFF PASS**, 1.0 with 29 checks passed and 1.1 with 30, among them
 frozen, goals and 13 of 13 planted faults. `signoff/pending` is empty. Later
@@ -119,7 +120,8 @@ Closed at 1.1:
 - Timing models that are not optimistic against flat timing, as the top
   reads them (design review finding 1.1-13).
 - CI (`make ci`) passed on commit 476d0b1 in a fresh clone with an empty
-  environment, in 28 minutes 53 seconds at 4 threads.
+  environment, in 28 minutes 53 seconds at 4 threads, and on commit 047b635
+in 36 minutes beside run R17.
 
 Open and known weaknesses:
 
