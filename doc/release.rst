@@ -112,7 +112,8 @@ SS, TT and FF) while its five bad copies failed as they must. The sign-off
 command ended in SIGNOFF PASS under ``--release`` with 31 checks passed:
 record matched 18 of 18 figures of ``runs/signoff.csv``, faults caught 13 of
 13 planted faults and goals met 8 of 8; antenna, rebuilt and levels had
-nothing to judge. The run took 129 minutes at 8 threads.
+nothing to judge. The run took 129 minutes at 8 threads. Run R17 repeated it on a replaced
+machine, with the same verdict and figures, in 289 minutes.
 
 Run R15, ``make -j2 signoff`` with ``--record`` from a fresh clone of commit
 c905520, which holds the same design, signed off both configurations side by

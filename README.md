@@ -150,7 +150,7 @@ Open and known weaknesses:
 - The trunk is routed at the least width with double spacing, not at double
   width. The kit allows no width between 0.032 and 0.16 um on M6 and M7.
 - The port audit of the sign-off command takes most of a whole run (about 94
-  minutes with two runs side by side in R15), and CI takes about 30 minutes
+  minutes with two runs side by side in R15, about 230 minutes in R17), and CI takes about 30 minutes
   at 4 threads, over its aim of 20.
 
 ## Release 1.0
