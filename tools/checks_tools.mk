@@ -12,5 +12,5 @@ SIMULATE_CHECK = $(SIMULATOR) sim $(addprefix -f ,$(1)) --top $(2) \
 
 # layout check or database edit: $(1) the script, which finds the stage
 # databases in FLOW_BUILD
-RUN_DATABASE_CHECK = FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(CHECK_THREADS) \
+RUN_DATABASE_CHECK = FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit $(1)

@@ -2,11 +2,12 @@
 # ==============================================================================
 # run_bench.sh: Poppy build and runs of the testbench
 # ==============================================================================
-# usage: run_bench.sh WORK THREADS
+# usage: run_bench.sh WORK THREADS [PLUSARGS]
 set -uo pipefail
 
 work=$1
 threads=$2
+extra=${3:-}
 top=amo_proxy_tb
 runs=tb/runs.txt
 
@@ -44,7 +45,7 @@ while IFS= read -r plusargs; do
     number=$((number + 1))
     log=$work/run_$number.log
     # shellcheck disable=SC2086
-    timeout 600 "$work/obj/V$top" $plusargs > "$log" 2>&1
+    timeout 600 "$work/obj/V$top" $plusargs $extra > "$log" 2>&1
     status=$?
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -58,7 +58,12 @@ set_design_rules -same_polarity
 set units {amo_ingress amo_conflict amo_issue amo_alu amo_completion amo_config}
 set_keep_hierarchy {*}$units
 
-read_sdc -read_dir /opt/signoff sdc/amo_proxy_func.sdc
+# SYNTH_SDC names the functional constraints of another speed grade.
+set sdc_file sdc/amo_proxy_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, not from the
 # clock pin. Without a latency of zero, synthesis would charge the estimated

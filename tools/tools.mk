@@ -6,10 +6,11 @@ SYNTH_TOOL  ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 LOCKS       ?= 32
 
-# synthesis: tools/synth.tcl writes the netlist, stages and reports into SYN
-SYNTHESIZE = set -o pipefail; \
-	SYN=$(abspath $(SYN)) THREADS=$(THREADS) LOCKS=$(LOCKS) \
-	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYN)/synth.log
+# synthesis: tools/synth.tcl reads the sources in SOURCES and the functional
+# constraints FUNC_SDC, and writes the netlist, stages and reports into SYN
+SYNTHESIZE = set -o pipefail; cd $(SOURCES) && \
+	SYN=$(abspath $(SYN)) THREADS=$(THREADS) LOCKS=$(LOCKS) SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	$(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl 2>&1 | tee $(abspath $(SYN))/synth.log
 
 # the same in the source copy $(1), into the folder $(2)
 SYNTHESIZE_AT = set -o pipefail; mkdir -p $(2); cd $(1) && \
@@ -19,16 +20,17 @@ SYNTHESIZE_AT = set -o pipefail; mkdir -p $(2); cd $(1) && \
 # testbench: every line of tb/runs.txt is one run, which must end in BENCH PASS
 SIMULATE_BENCH = tools/run_bench.sh $(BUILD)/bench $(THREADS)
 
-# the same in the source copy $(1), with the work folder $(2)
-SIMULATE_BENCH_AT = cd $(1) && $(CURDIR)/tools/run_bench.sh $(abspath $(2)) $(THREADS)
+# the same in the source copy $(1), with the work folder $(2) and plusargs
+# $(3) added to every run
+SIMULATE_BENCH_AT = cd $(1) && $(CURDIR)/tools/run_bench.sh $(abspath $(2)) $(THREADS) '$(3)'
 
 # equivalence: the netlist at global placement against the RTL
 PROVE_EQUAL = tools/prove_equal.sh \
-	$(PNR)/3_place.v $(SYN) $(BUILD)/eqcheck $(THREADS)
+	$(PNR)/3_place.v $(SYN) $(EQUIVALENCE) $(THREADS)
 
 # layout stage: flow/STAGE.tcl, log in the stage folder
 RUN_LAYOUT = set -o pipefail; \
-	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) \
+	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) $(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit flow/$(1).tcl 2>&1 | tee $(PNR)/$(1).log
 
 # the functional ECO on the 1.0 database, into $(ECO_PNR)
@@ -39,7 +41,7 @@ RUN_ECO_LAYOUT = set -o pipefail; \
 
 # a check script on the placed database
 RUN_LAYOUT_CHECK = set -o pipefail; \
-	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) \
+	FLOW_BUILD=$(abspath $(PNR)) FLOW_THREADS=$(THREADS) $(LAYOUT_SETTINGS) \
 	$(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(PNR)/$(notdir $(1)).log
 
 # hand-off views: flow/views.tcl at corner $(1), and with $(2) = 1 also the
