@@ -17,9 +17,20 @@ MODEL_FILES := $(wildcard models/*.sv)
 SDC_FILES   := sdc/amo_proxy_func.sdc sdc/amo_proxy_shift.sdc
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) flow/setup.tcl $(wildcard tools/hooks/*.tcl)
 
-STAMPS := $(BUILD)/stamps
-SYN    := $(BUILD)/synth
-PNR    := $(BUILD)/pnr
+STAMPS      := $(BUILD)/stamps
+SYN         := $(BUILD)/synth
+PNR         := $(BUILD)/pnr
+EQUIVALENCE := $(BUILD)/eqcheck
+
+# A speed grade builds a copy of the sources (SOURCES) with functional
+# constraints of its own (FUNC_SDC) into folders of its own, in the released
+# outline and pins (FLOORPLAN_PINS); see grade/grade.mk.
+SOURCES        ?= .
+FUNC_SDC       ?= sdc/amo_proxy_func.sdc
+FLOORPLAN_PINS ?=
+SOURCE_RTL     := $(if $(filter .,$(SOURCES)),$(RTL_FILES),$(addprefix $(SOURCES)/,$(RTL_FILES)))
+FLOW_SDC_FILES := $(FUNC_SDC) sdc/amo_proxy_shift.sdc
+LAYOUT_SETTINGS = FLOW_SDC=$(FUNC_SDC) $(if $(FLOORPLAN_PINS),FLOORPLAN_PINS=$(abspath $(FLOORPLAN_PINS)))
 
 # tool commands and their options
 include tools/tools.mk
@@ -29,6 +40,9 @@ include scripts/checks.mk
 
 # release 1.1: the functional ECO on the 1.0 database
 include eco/eco.mk
+
+# release 1.2: the 1.1 GHz grade
+include grade/grade.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final gds fix equivalence \
         check-floorplan check-floorplan-bad early signoff signoff-1.0 release views views-check-bad model clean FORCE
@@ -40,10 +54,11 @@ all: final
 # -----------------------------------------------------------------------------
 
 $(STAMPS)/synth.sum: FORCE
-	@scripts/stamp $@ $(RTL_FILES) tools/synth.tcl sdc/amo_proxy_func.sdc
+	@scripts/stamp $@ $(SOURCE_RTL) tools/synth.tcl $(FUNC_SDC)
 
 $(STAMPS)/floorplan.sum: $(SYN)/$(TOP).v FORCE
-	@scripts/stamp $@ $(SYN)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl $(SDC_FILES)
+	@scripts/stamp $@ $(SYN)/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl $(FLOW_SDC_FILES) \
+	  $(FLOORPLAN_PINS)
 
 $(STAMPS)/place.sum: $(PNR)/2_floorplan.odb FORCE
 	@scripts/stamp $@ $(PNR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
@@ -135,8 +150,10 @@ check-floorplan: $(call stage_input,$(PNR)/$(FLOORPLAN_STAGE).odb)
 check-floorplan-bad: $(call stage_input,$(PNR)/3_place.odb)
 	scripts/check_floorplan_bad_case.sh THREADS=$(THREADS)
 
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
 early: $(PNR)/3_place.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR)/3_place.def
 
 # The own checks run first, then their bad cases, which must fail, and the
 # sign-off command, whatever the result before it, so that one run gives every

@@ -392,7 +392,7 @@ puts "cts: [llength $clock_cells] clock cells"
 # Port delays count from the registers' mean clock arrival once the tree
 # exists, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc sdc/amo_proxy_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 
 unset_dont_use $slvt_cells

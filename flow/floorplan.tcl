@@ -44,6 +44,16 @@ set core_width  [snap [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margi
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# A speed grade drops into the slot of the released part, so FLOORPLAN_PINS
+# names the released pin table, whose die replaces the one sized here.
+set pin_table {}
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  set pin_table [read_pin_table $::env(FLOORPLAN_PINS)]
+  lassign [dict get $pin_table die] die_width die_height
+  set core_width  [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -248,39 +258,43 @@ pdngen
 # Pins
 # -----------------------------------------------------------------------------
 
-set die_left   0.0
-set die_bottom 0.0
+if {$pin_table ne ""} {
+  place_pin_table $pin_table
+} else {
+  set die_left   0.0
+  set die_bottom 0.0
 
-# clock and reset enter at the southwest corner, beside the pocket
-place_pin -pin_name clk   -layer M4 -location [list $die_left [expr {$margin + 1.0}]] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list $die_left [expr {$margin + 2.0}]] -force_to_die_boundary
+  # clock and reset enter at the southwest corner, beside the pocket
+  place_pin -pin_name clk   -layer M4 -location [list $die_left [expr {$margin + 1.0}]] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M4 -location [list $die_left [expr {$margin + 2.0}]] -force_to_die_boundary
 
-# Scan ports: the enable and chains 0 to 7 under the pocket, chains 8 to 15
-# under the east region. In and out of a chain sit side by side.
-set pocket_start [expr {$margin + 1.0}]
-set pocket_step  [expr {($pocket - $halo - 2.0) / 17}]
-place_pin -pin_name scan_en -layer M5 -location [list $pocket_start $die_bottom] -force_to_die_boundary
-for {set chain 0} {$chain < 8} {incr chain} {
-  set x [expr {$pocket_start + (2 * $chain + 1) * $pocket_step}]
-  place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
-  set x [expr {$x + $pocket_step}]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+  # Scan ports: the enable and chains 0 to 7 under the pocket, chains 8 to 15
+  # under the east region. In and out of a chain sit side by side.
+  set pocket_start [expr {$margin + 1.0}]
+  set pocket_step  [expr {($pocket - $halo - 2.0) / 17}]
+  place_pin -pin_name scan_en -layer M5 -location [list $pocket_start $die_bottom] -force_to_die_boundary
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set x [expr {$pocket_start + (2 * $chain + 1) * $pocket_step}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+    set x [expr {$x + $pocket_step}]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+  }
+  set east_start [expr {$margin + $macro_rows_end + $halo + 1.0}]
+  set east_step  [expr {($die_width - $east_start - 2.0) / 16}]
+  for {set chain 8} {$chain < 16} {incr chain} {
+    set x [expr {$east_start + 2 * ($chain - 8) * $east_step}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+    set x [expr {$x + $east_step}]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+  }
+
+  # fabric links on the west edge, within the center band
+  set band_bottom [expr {$margin + $ram_height + $halo}]
+  set band_top    [expr {$margin + $north_y - $halo}]
+  set_io_pin_constraint -pin_names [get_ports {req_* cpl_*}] -region left:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names [get_ports {host_*}] -region right:*
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
 }
-set east_start [expr {$margin + $macro_rows_end + $halo + 1.0}]
-set east_step  [expr {($die_width - $east_start - 2.0) / 16}]
-for {set chain 8} {$chain < 16} {incr chain} {
-  set x [expr {$east_start + 2 * ($chain - 8) * $east_step}]
-  place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
-  set x [expr {$x + $east_step}]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
-}
-
-# fabric links on the west edge, within the center band
-set band_bottom [expr {$margin + $ram_height + $halo}]
-set band_top    [expr {$margin + $north_y - $halo}]
-set_io_pin_constraint -pin_names [get_ports {req_* cpl_*}] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports {host_*}] -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
 
 # -----------------------------------------------------------------------------
 # Scan replacement

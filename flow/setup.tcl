@@ -59,7 +59,12 @@ if {$input_db eq ""} {
 # Constraints: the functional mode
 # -----------------------------------------------------------------------------
 
-read_sdc sdc/amo_proxy_func.sdc
+# FLOW_SDC names the functional constraints of another speed grade.
+set func_sdc sdc/amo_proxy_func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+  set func_sdc $::env(FLOW_SDC)
+}
+read_sdc $func_sdc
 
 # -----------------------------------------------------------------------------
 # Parasitics

@@ -48,9 +48,22 @@ set core_height [expr {$core_top - $core_bottom}]
 # Outline
 # -----------------------------------------------------------------------------
 
+# A speed grade keeps the released outline, which its pin table gives, so
+# its utilization is only reported.
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  check "outline as released" {
+    lassign [dict get [read_pin_table $::env(FLOORPLAN_PINS)] die] width height
+    set die_width  [expr {$die_right - $die_left}]
+    set die_height [expr {$die_top - $die_bottom}]
+    list [expr {abs($die_width - $width) < 0.001 && abs($die_height - $height) < 0.001}] \
+      [format "die %.3f x %.3f um, released %.3f x %.3f um" $die_width $die_height $width $height]
+  }
+}
+
 # The netlist's own cells and macros over the core, as at the floorplan,
 # before scan replacement, repair and taps.
-check "utilization 54 +- 1 %" {
+set utilization_target [expr {[info exists ::env(FLOORPLAN_PINS)] ? "reported" : "54 +- 1 %"}]
+check "utilization $utilization_target" {
   set areas {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -67,7 +80,7 @@ check "utilization 54 +- 1 %" {
   }
   close $file
   set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
-  list [expr {abs($utilization - 54.0) <= 1.0}] \
+  list [expr {$utilization_target eq "reported" || abs($utilization - 54.0) <= 1.0}] \
     [format "%.2f %% (%.0f um2 of cells and macros, core %.2f x %.2f um)" \
        $utilization $netlist_area $core_width $core_height]
 }
@@ -270,6 +283,33 @@ foreach {pattern edge low high} $pin_plan {
       append detail ", misplaced: [lrange $wrong 0 4]"
     }
     list [expr {$count > 0 && [llength $wrong] == 0}] $detail
+  }
+}
+
+# A speed grade has the released part's pins, shape for shape.
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  check "pins as released" {
+    set table [read_pin_table $::env(FLOORPLAN_PINS)]
+    set moved {}
+    set ports 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr ports
+      set shapes {}
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set key [list port [$bterm getName]]
+      if {![dict exists $table $key] || [lsort $shapes] ne [lsort [dict get $table $key]]} {
+        lappend moved [$bterm getName]
+      }
+    }
+    list [expr {[llength $moved] == 0}] \
+      "$ports signal ports, [llength $moved] unlike the table [lrange $moved 0 4]"
   }
 }
 

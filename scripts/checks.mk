@@ -15,8 +15,10 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(PNR)/6_final.v) $(PNR)/3_place.v)
 CLOCK_STAGE   ?= 6_final
 SHARES_STAGE  ?= 6_final
 
-# the RTL of the reset check, as a file list
-RESET_RTL ?= rtl/rtl.f
+# the RTL of the reset check, as a file list, and the sources that its bad
+# case copies
+RESET_RTL     ?= rtl/rtl.f
+RESET_SOURCES ?= .
 
 # A layout check waits for the database that it reads, so that make builds it
 # first. AS_BUILT=1 drops that wait and checks the build as it stands: a copy
@@ -115,10 +117,10 @@ reset-check-netlist: $(call stage_input,$(CHECK_NETLIST:.v=.odb)) $(CELL_MODELS)
 reset-check-bad:
 	rm -rf $(RESET)/bad
 	mkdir -p $(RESET)/bad
-	cp -r rtl $(RESET)/bad/rtl
+	cp -r $(RESET_SOURCES)/rtl $(RESET)/bad/rtl
 	sed -i "/^ *credit_owed *<= '0;/d" $(RESET)/bad/rtl/amo_ingress.sv
-	! cmp -s rtl/amo_ingress.sv $(RESET)/bad/rtl/amo_ingress.sv
-	sed 's#^rtl/#$(RESET)/bad/rtl/#' rtl/rtl.f > $(RESET)/bad/rtl.f
+	! cmp -s $(RESET_SOURCES)/rtl/amo_ingress.sv $(RESET)/bad/rtl/amo_ingress.sv
+	sed 's#^rtl/#$(RESET)/bad/rtl/#' $(RESET_SOURCES)/rtl/rtl.f > $(RESET)/bad/rtl.f
 	printf '%s\n' $(wildcard models/*.sv) tests/reset/reset_check_tb.sv > $(RESET)/bad/bench.f
 	if $(call SIMULATE_CHECK,$(RESET)/bad/rtl.f $(RESET)/bad/bench.f,reset_check_tb) \
 	    > $(RESET)/bad/reset_check.log 2>&1; then \
@@ -182,6 +184,10 @@ RATES        := $(CHECKS)/power
 POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
 POWER_CONFIG ?= signoff/$(TOP).toml
 
+# an SRAM's power at one access a cycle, in mW: the specification's 3 mW at
+# 1.0 GHz
+SRAM_FULL_RATE_MW ?= 3.0
+
 $(RATES)/rates.csv: $(RTL_FILES) $(MODEL_FILES) tb/amo_ref.sv tb/amo_proxy_tb.sv \
                     tests/power/sram_rate.sv scripts/sram_power.py
 	mkdir -p $(RATES)
@@ -199,18 +205,18 @@ sram-rates: $(RATES)/rates.csv
 
 # prints the basis of each SRAM and the figures for [power.macro_mw]
 sram-power: $(RATES)/rates.csv
-	$(PYTHON) scripts/sram_power.py derive $< $(POWER_REPORT)
+	$(PYTHON) scripts/sram_power.py derive $< $(POWER_REPORT) --full-rate $(SRAM_FULL_RATE_MW)
 
 # after a sign-off run: every SRAM counts at least its basis figure
 sram-power-check: $(RATES)/rates.csv
 	set -o pipefail; \
-	$(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(POWER_CONFIG) | tee $(RATES)/check.log
+	$(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(POWER_CONFIG) --full-rate $(SRAM_FULL_RATE_MW) | tee $(RATES)/check.log
 
 # A copy of the configuration adds nothing to the SRAMs' own power.
 sram-power-bad: $(RATES)/rates.csv
-	sed 's/^\(fakeram[0-9a-z_]* *=\).*/\1 0.0/' signoff/$(TOP).toml > $(RATES)/bad.toml
-	! cmp -s signoff/$(TOP).toml $(RATES)/bad.toml
-	if $(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(RATES)/bad.toml \
+	sed 's/^\(fakeram[0-9a-z_]* *=\).*/\1 0.0/' $(POWER_CONFIG) > $(RATES)/bad.toml
+	! cmp -s $(POWER_CONFIG) $(RATES)/bad.toml
+	if $(PYTHON) scripts/sram_power.py check $< $(POWER_REPORT) $(RATES)/bad.toml --full-rate $(SRAM_FULL_RATE_MW) \
 	    > $(RATES)/bad.log 2>&1; then \
 	  echo "sram-power-bad: the configuration without the SRAM figures passed"; exit 1; \
 	fi

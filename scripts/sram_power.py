@@ -12,7 +12,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-# The specification's figures for one SRAM, in mW
+# The specification's figures for one SRAM at 1.0 GHz, in mW. A faster grade
+# gives its own full-rate figure.
 FULL_RATE_MW = 3.0
 IDLE_MW = 0.6
 
@@ -84,7 +85,7 @@ def read_views(path):
     return views
 
 
-def basis(rates_csv, instances_tsv):
+def basis(rates_csv, instances_tsv, full_rate_mw):
     """Per instance: cell, rate, basis figure and the views' own power."""
     rates_by_instance = read_rates(rates_csv)
     views = read_views(instances_tsv)
@@ -94,7 +95,7 @@ def basis(rates_csv, instances_tsv):
     table = {}
     for instance, (cell, view_mw) in sorted(views.items()):
         rate = rates_by_instance[instance]
-        table[instance] = (cell, rate, IDLE_MW + (FULL_RATE_MW - IDLE_MW) * rate, view_mw)
+        table[instance] = (cell, rate, IDLE_MW + (full_rate_mw - IDLE_MW) * rate, view_mw)
     return table
 
 
@@ -109,8 +110,8 @@ def added(table):
     return figures
 
 
-def derive(rates_csv, instances_tsv):
-    table = basis(rates_csv, instances_tsv)
+def derive(rates_csv, instances_tsv, full_rate_mw):
+    table = basis(rates_csv, instances_tsv, full_rate_mw)
     figures = added(table)
     print(f"{'instance':<14} {'cell':<16} {'rate':>5} {'basis mW':>9} {'views mW':>9} {'counted mW':>11}")
     for instance, (cell, rate, target, view) in table.items():
@@ -122,9 +123,9 @@ def derive(rates_csv, instances_tsv):
         print(f"{cell:<15} = {figures[cell]:.3f}")
 
 
-def check(rates_csv, instances_tsv, config):
+def check(rates_csv, instances_tsv, config, full_rate_mw):
     """Every SRAM counts at least its basis figure in the configuration."""
-    table = basis(rates_csv, instances_tsv)
+    table = basis(rates_csv, instances_tsv, full_rate_mw)
     with open(config, "rb") as handle:
         settings = tomllib.load(handle)
     configured = settings.get("power", {}).get("macro_mw", {})
@@ -154,15 +155,17 @@ def main():
         step.add_argument("instances")
         if name == "check":
             step.add_argument("config")
+        step.add_argument("--full-rate", type=float, default=FULL_RATE_MW,
+                          help="mW at one access a cycle")
     args = parser.parse_args()
     if args.step == "window":
         window(args.log)
     elif args.step == "rates":
         rates(args.log, args.out)
     elif args.step == "derive":
-        derive(args.rates, args.instances)
+        derive(args.rates, args.instances, args.full_rate)
     else:
-        check(args.rates, args.instances, args.config)
+        check(args.rates, args.instances, args.config, args.full_rate)
 
 
 if __name__ == "__main__":

@@ -57,3 +57,72 @@ proc repair_limits {slew_margin} {
   repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Pin table of a released layout (scripts/pin_table.tcl writes it): the die
+# in microns and each pin's shapes in database units, as a dict with the key
+# die and one key per port.
+proc read_pin_table {file} {
+  set table {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line ,]
+    switch [lindex $fields 0] {
+      units {
+        set units [lindex $fields 1]
+      }
+      die {
+        lassign [lrange $fields 1 end] left bottom right top
+        dict set table die [list [expr {($right - $left) / double($units)}] \
+                                 [expr {($top - $bottom) / double($units)}]]
+      }
+      pin {
+        dict lappend table [list port [lindex $fields 1]] [lrange $fields 2 end]
+      }
+      default {
+        close $handle
+        error "read_pin_table: unknown row '$line' in $file"
+      }
+    }
+  }
+  close $handle
+  if {![dict exists $table die]} {
+    error "read_pin_table: $file has no die"
+  }
+  if {$units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    error "read_pin_table: $file is in $units units a micron, the technology in [[ord::get_db_tech] getDbUnitsPerMicron]"
+  }
+  return $table
+}
+
+# Places every port's pins as the table gives them. A port that the table
+# lacks, or a row for a port that the design lacks, is an error.
+proc place_pin_table {table} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr ports
+    set key [list port [$bterm getName]]
+    if {![dict exists $table $key]} {
+      error "place_pin_table: no pin for [$bterm getName]"
+    }
+    foreach shape [dict get $table $key] {
+      lassign $shape layer left bottom right top
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$tech findLayer $layer] $left $bottom $right $top
+      $pin setPlacementStatus PLACED
+    }
+    set table [dict remove $table $key]
+  }
+  set left_over [lsearch -all -inline -index 0 [dict keys $table] port]
+  if {[llength $left_over] > 0} {
+    error "place_pin_table: [llength $left_over] pins name no port, such as [lindex $left_over 0 1]"
+  }
+  puts "place_pin_table: $ports signal ports placed as released"
+}
