@@ -1,0 +1,83 @@
+# =============================================================================
+# grade.mk: release 1.2, the 1.1 GHz grade amo_proxy_1100
+# =============================================================================
+
+GRADE      := $(BUILD)/grade
+GRADE_NAME := $(TOP)_1100
+GRADE_SDC  := sdc/$(GRADE_NAME)_func.sdc
+GRADE_PINS := grade/pins.csv
+GRADE_PNR  := $(GRADE)/pnr
+
+# The grade's last database: the fix stage on the routed, filled layout.
+GRADE_STAGE ?= 7_fix
+
+# The grade is the 1.1 sources at 909 ps. Every stage and check of the main
+# Makefile runs again with these settings, into the grade's own folders.
+GRADE_VARS = SOURCES=$(ECO_SRC) FUNC_SDC=$(GRADE_SDC) FLOORPLAN_PINS=$(GRADE_PINS) \
+             SYN=$(GRADE)/synth PNR=$(GRADE_PNR) STAMPS=$(GRADE)/stamps \
+             EQUIVALENCE=$(GRADE)/eqcheck CHECKS=$(GRADE)/checks \
+             RESET_RTL=$(abspath $(ECO))/rtl.f RESET_SOURCES=$(ECO_SRC) \
+             CHECK_NETLIST=$(GRADE_PNR)/$(GRADE_STAGE).v \
+             CLOCK_STAGE=$(GRADE_STAGE) SHARES_STAGE=$(GRADE_STAGE) \
+             SRAM_FULL_RATE_MW=$(GRADE_SRAM_FULL_RATE_MW) \
+             POWER_REPORT=$(BUILD)/signoff/$(GRADE_NAME)/power/instances.tsv \
+             POWER_CONFIG=signoff/$(GRADE_NAME).toml SIGNOFF_CONFIG=signoff/$(GRADE_NAME).toml
+
+# An SRAM at 1.1 GHz draws 0.6 mW idle plus 2.64 mW times its accesses per
+# cycle, the 1.0 GHz figure scaled with the clock (estimate).
+GRADE_SRAM_FULL_RATE_MW := 3.24
+
+GRADE_TARGETS := synth floorplan place cts route final fix equivalence early \
+                 check-floorplan check-floorplan-bad checks checks-bad \
+                 scan-flush reset-check reset-check-netlist clock-report shares \
+                 sram-power sram-power-check sram-power-bad
+
+.PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-sim pin-table pin-table-check grade-signoff \
+        grade-release
+
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(ECO_SRC)/rtl/rtl.f $(ECO)/rtl.f
+	$(MAKE) $* $(GRADE_VARS)
+
+# The bench of the grade is the 1.1 copy's, run at the grade's period.
+grade-sim: $(ECO_SRC)/rtl/rtl.f
+	$(call SIMULATE_BENCH_AT,$(ECO_SRC),$(GRADE)/bench,+period_ns=0.909)
+
+# -----------------------------------------------------------------------------
+# Released outline and pins
+# -----------------------------------------------------------------------------
+
+# The grade drops into the slot of release 1.1, so its floorplan takes the die
+# and every pin shape from the 1.1 final DEF. The table is committed, so that
+# the grade builds without the released layout, and pin-table-check holds it
+# to the DEF.
+pin-table: $(ECO_PNR)/7_eco.odb
+	PIN_DEF=$(ECO_PNR)/7_eco.def PIN_TABLE=$(GRADE_PINS) \
+	  openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+pin-table-check: $(ECO_PNR)/7_eco.odb
+	mkdir -p $(GRADE)
+	PIN_DEF=$(ECO_PNR)/7_eco.def PIN_TABLE=$(GRADE)/pins.csv \
+	  openroad -no_init -no_splash -exit scripts/pin_table.tcl
+	diff <(grep -v '^#' $(GRADE_PINS)) <(grep -v '^#' $(GRADE)/pins.csv)
+	@echo "pin-table-check: $(GRADE_PINS) equals the pins of $(ECO_PNR)/7_eco.def"
+
+# -----------------------------------------------------------------------------
+# Sign-off of the grade
+# -----------------------------------------------------------------------------
+
+# The own checks on the grade's database and their bad cases planted there,
+# the pin table against the 1.1 layout, the sign-off command on the grade's
+# configuration, and the SRAM power check on its power run.
+define GRADE_SIGNOFF_RUN
+	failed=0; \
+	$(MAKE) pin-table-check || failed=1; \
+	$(MAKE) -k grade-checks grade-check-floorplan FLOORPLAN_STAGE=$(GRADE_STAGE) || failed=1; \
+	$(MAKE) -k grade-checks-bad grade-check-floorplan-bad || failed=1; \
+	$(1) \
+	$(SIGNOFF) run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) $(2) || failed=1; \
+	$(MAKE) -k grade-sram-power-check grade-sram-power-bad || failed=1; \
+	exit $$failed
+endef
+
+grade-signoff: grade-fix eco-layout
+	$(call GRADE_SIGNOFF_RUN,,$(SIGNOFF_FLAGS))
