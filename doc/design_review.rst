@@ -346,3 +346,99 @@ check or run that covers each on the ECO database.
      - Faults for a denying overlap, a disabled covering window and row 3
        ahead of row 1, with directed cases for each.
      - sign-off's faults check on the ECO (``eco/README.rst``, section 2)
+
+5. Review of the 1.1 GHz grade
+==============================
+
+The plan of the 1.1 GHz grade (*amo_proxy: Block Implementation Plan*,
+section 11) was reviewed in the same way, against the requirements and the
+documents of 1.0 and 1.1. Its budgets at 909 ps recomputed correctly. The five faults below carry the numbers of that
+review, 18 to 22, with the release in front. The last column names the check
+or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1.2-18
+     - The lock compares each bench file with the file at the same path. If
+       ``tb/`` held the 1.1 bench text, the 1.0 sign-off would run the 1.1
+       permission cases on the 1.0 RTL, which answers row 3 with UR, so
+       ``+test=random`` (seeds 1 and 2) and ``+test=config`` would fail as
+       they do under the planted fault ``row3_given_ur``. Also,
+       ``make eco-sources`` would apply the ECO's bench patch to a bench
+       that already contains it, and stop.
+     - high
+     - The lock keeps ``tb/amo_proxy_tb.sv``, ``tb/amo_ref.sv`` and
+       ``tb/runs.txt`` at their 1.0 text and ``eco/tb.patch`` as it stands.
+       The grade runs the bench that make writes from them.
+     - the lock check of all three sign-off configurations, and the 1.0 and
+       1.1 sign-offs in ``make signoff``
+   * - 1.2-19
+     - Synthesis, the layout scripts, the views and the 1.1 design all read
+       ``sdc/amo_proxy_func.sdc`` with its 1000 ps clock. A period of 909 ps
+       set there would lay out 1.0 again, which fails the release hashes,
+       and would time 1.1 at 909 ps, some 62 ps short. An RTL change made in
+       the 1.1 copy would no longer match the routed netlist of 1.1, and the
+       planted faults, which name the files of that copy, would not reach a
+       copy made for the grade.
+     - high
+     - The grade has a design file, functional constraints at 909 ps and a
+       build folder apart from 1.0 and 1.1. It reads the 1.1 copy while no
+       RTL change is made. A change would be a patch on a separate copy,
+       with the faults made again for that copy.
+     - ``make eco-base-check`` (1.0 release hashes) and the 1.1 sign-off in
+       ``make signoff``, the faults check of the grade's sign-off
+   * - 1.2-20
+     - The plan allowed 7 cycles from read data to write request. A release
+       through a slot's pending bit already holds a slot
+       1 + 56 + 5 + 2 = 64 cycles at L = 56, which is 2 × ``LOCKS``. One
+       more cycle, the easy fix for the ALU path from
+       ``u_issue.alu_operand`` to ``u_alu.stage1_merged``, gives 65 / 32 =
+       2.03 cycles per atomic.
+     - medium
+     - No cycle is added from allocation to the write, and a path in that
+       pipeline is fixed within its cycles. An RTL change must show at most
+       2.00 cycles per atomic in the workload and latency sweep before it
+       is reviewed.
+     - the bench goal on cycles per atomic in the grade's sign-off
+       (``+test=workload``, ``+test=latency_sweep``)
+   * - 1.2-21
+     - The plan left the SLVT cap to sign-off, but the sign-off command
+       counts no threshold flavour. In 1.0 the project's shares check judged
+       it, with a bad case built on the 1.0 database. On the grade, where
+       repair is expected to add SLVT, the shares check, clock report, scan
+       flush and floorplan check would have had no bad case of their own.
+     - medium
+     - The shares check judges the cap on the grade's database, and the
+       repair stage stops short of it. The bad cases of the project's
+       checks are planted in the grade's database as well.
+     - ``make grade-checks``, ``grade-checks-bad`` and
+       ``grade-check-floorplan-bad`` on the grade's database
+   * - 1.2-22
+     - The outside port delays stay in absolute time because the host does
+       not speed up with the block, yet the gain of 10% assumed a host read
+       latency of 56 cycles. A host of 56 ns takes 62 cycles at 909 ps and
+       holds a slot 1 + 62 + 5 + 1 = 69 cycles, so 32 slots give 2.16
+       cycles per atomic, 0.51 G atomics per second against 0.50.
+     - medium
+     - The gain is stated against the host latency in time, 10% up to 57
+       cycles (51.8 ns) and less beyond. The grade keeps ``LOCKS`` = 32 and
+       the 1.1 RTL, and more slots for slower hosts are left to a separate
+       design.
+     - ``+test=workload`` and ``+test=latency_sweep`` at 909 ps, and the
+       plan's section on the grade (*amo_proxy: Block Implementation Plan*,
+       section 11.3)
+
+Two points of low severity were also noted. CI already took more than its
+aim of 20 minutes at 1.1 (about 29 minutes on commit 476d0b1 and 36 minutes
+on commit 047b635), and the grade adds a synthesis and a placement to it, so
+the plan sets the aim with the grade included. The 1.1 ECO left
+``window_cover`` at +29.0 ps (run R15), so that path may need about 62 ps
+rather than 40 ps at 909 ps, and the plan names it among the paths near the
+limit.

@@ -506,3 +506,197 @@ and FF, the LEF abstract with its M9 power pins, the SDC of each mode, the pin
 list with edge, layer and location, and the clock report with insertion and
 skew per flop group and the offset of each SRAM. The Liberty timing model is
 an estimate wherever it contains SRAM timing.
+
+11. The 1.1 GHz grade
+=====================
+
+Release 1.2 adds a faster grade of the block, ``amo_proxy_1100``. It runs the
+function of release 1.1 at 1.1 GHz, a period of 909 ps, and drops into the
+slot of the 1.0 GHz part. The outline, the pins and their order, the 16 SRAMs
+and the outside port delays are those of 1.0. The grade is laid out anew from
+synthesis and is not an ECO. Releases 1.0 and 1.1 are unchanged, and make
+still rebuilds the 1.0 layout byte for byte and the 1.1 ECO on it.
+
+11.1 What stays and what changes
+--------------------------------
+
+The grade keeps every target of the specification except the functional
+period. The corners, derates and uncertainties of section 6, the clock
+targets of section 4, the limits on hold buffers, SLVT cells and IR drop, and
+the routing layers are unchanged. The bench must still show 2.0 cycles per
+atomic to distinct lines at a host read latency of 56 cycles.
+
+The logic is that of release 1.1 at ``LOCKS`` = 32, read from the 1.1 copy of
+the sources (``build/eco/src``, the 1.0 RTL with the ECO's RTL patch). The
+bench is the 1.1 bench, which make writes from the locked 1.0 bench files and
+the ECO's bench patch, and its twelve runs are run at 909 ps. The items that
+change are listed below.
+
+===================================  =======================  ========================
+Item                                 Releases 1.0 and 1.1     Grade
+===================================  =======================  ========================
+Functional period                    1000 ps                  909 ps
+Inside budgets, setup                section 6                91 ps less, section 11.2
+Bounds on ``rst_n`` and chain ports  500 ps                   450 ps
+SRAM power at full rate, above idle  2.4 mW                   2.64 mW
+Pins and outline                     placed by the floorplan  ``grade/pins.csv``
+===================================  =======================  ========================
+
+The outside port delays stay in absolute time (500 ps on the links, 400 ps on
+the host interface and 4 ns on the scan ports in ``shift``). The crossbar's
+wire and the host controller's output timing do not scale with the clock of
+this block, so the inside budgets lose the whole 91 ps. The shift mode is
+unchanged and keeps its file.
+
+11.2 Budgets at 909 ps
+----------------------
+
+The terms of sections 4.2 and 6 stay, and only the period changes. A
+register-to-register path below one tap keeps 909 − 124 − 36 − 30 − 17 =
+702 ps, and a path between taps 702 − 80 = 622 ps, about 620 ps, with the
+full skew against it. Flop-to-SRAM setup leaves
+909 − 124 − 50 − 30 − 17 − d = 688 − d ps and SRAM-to-flop setup
+909 − 240 − 36 − 30 − 17 + d = 586 + d ps. The two are equal at
+d = (688 − 586) / 2 = 51 ps, as at 1.0 GHz, because the period appears in
+both and cancels. The offset therefore stays at d = 50 ps, and the clock
+report keeps its window of 35 to 65 ps early. A link input keeps
+909 − 500 − 30 − 36 − 30 − 15 = 298 ps and a link output
+909 − 500 − 30 − 124 − 30 − 15 = 210 ps. The table gives the derated logic and
+wire delay that each path keeps at SS.
+
+==============================================  ============  ============
+Path                                            1.0 GHz       1.1 GHz
+==============================================  ============  ============
+Register to register, below one tap             793 ps        702 ps
+Register to register, between taps              about 710 ps  about 620 ps
+Flop to SRAM, setup, d = 50 ps                  729 ps        638 ps
+SRAM to flop, setup, d = 50 ps                  727 ps        636 ps
+Link input (``req_*``, ``cpl_*``)               389 ps        298 ps
+Link output (``req_*``, ``cpl_*``)              301 ps        210 ps
+Host input (``host_*``)                         489 ps        398 ps
+Host output (``host_*``)                        401 ps        310 ps
+Scan input, ``shift``                           5,889 ps      5,889 ps
+Scan output, ``shift``                          5,801 ps      5,801 ps
+==============================================  ============  ============
+
+Hold budgets do not depend on the period. The hold slacks at the SRAMs
+(d − 13 and 176 − d ps) and the 49 ps that an input needs from pin to
+register at FF are those of sections 4.2 and 6.
+
+Release 1.0 met 1.0 GHz with +51.4 ps of setup slack at SS and 2.62% SLVT
+cells (run R13), so its worst paths must gain about 40 ps (91 − 51.4 = 39.6),
+and every path with more than 702 ps of logic and wire delay must get faster.
+Release 1.1 left ``window_cover`` at +29.0 ps (run R15), so that path needs
+about 62 ps unless a fresh synthesis of the 1.1 logic does better. The paths
+known to lie near the limit are the ALU operand into the first merge stage
+(``u_issue.alu_operand`` to ``u_alu.stage1_merged``, the worst path of run
+R09), the window compares of ``head_address`` into ``window_ok`` and
+``window_cover``, and the conflict check, which stays in one cycle with
+allocation.
+
+11.3 Throughput
+---------------
+
+The grade has the RTL of 1.1, so its throughput and latencies are the same
+in cycles. At L = 56 cycles it gives 2.0 cycles per atomic to distinct lines
+with ``LOCKS`` = 32. A release through a slot's pending bit holds the slot
+1 + 56 + 5 + 2 = 64 cycles, which is 2 × ``LOCKS`` with no cycle in hand, as
+section 3 derives.
+
+In time, the grade completes 10% more atomics per second while the host's
+read latency stays within 57 cycles, which is 51.8 ns at 909 ps against 57 ns
+at 1.0 GHz. A host whose latency is fixed in time gains less, because the
+same latency takes more cycles of the faster clock. The rate is then the
+slower of the request link (2 cycles per atomic) and the slot turnover
+(a + L + w + r over ``LOCKS``). The table compares the two grades on a host
+with a read latency of 56 ns.
+
+==============================  ============  ============
+Figure                          1.0 GHz       1.1 GHz
+==============================  ============  ============
+Host read latency L             56 cycles     62 cycles
+Slot held, 1 + L + 5 + 1        63 cycles     69 cycles
+Cycles per atomic               2.00          2.16
+Atomics per second              0.50 G        0.51 G
+==============================  ============  ============
+
+Such a host gains about 2%. A derivative with more lock slots for slower
+hosts is a separate design, and the grade keeps ``LOCKS`` = 32 and the 1.1
+RTL.
+
+11.4 RTL, thresholds and power
+------------------------------
+
+No RTL change is made for the grade. If a report shows a path that
+synthesis, placement, sizing and threshold choice cannot close, the change
+is a patch that applies to a separate copy made from the 1.1 copy, never to
+the 1.1 copy or to ``rtl/``, so that the equivalence and rebuild of 1.1 are
+untouched. The planted faults are then made again for that copy. Such a
+change keeps the conflict check in one cycle with allocation and must not add
+a cycle anywhere from allocation to the write. The slot budget above has no
+cycle to spare, and one more cycle would hold a slot 65 cycles and give
+65 / 32 = 2.03 cycles per atomic. A path in that pipeline is fixed within its
+cycles. The change is reviewed before it is made, and the workload and
+latency_sweep runs must still show at most 2.00 cycles per atomic.
+
+Synthesis runs at 909 ps with the structure of the 1.0 script and uses LVT
+where a cone needs it. SLVT cells enter only through the layout's repair,
+because they cost leakage, which the cap of 25% of cells stands for. The
+sign-off command counts no threshold flavour, so the project's shares check
+judges the cap on the grade's database, and the repair stage stops short of
+it. The floorplan reuses the 1.0 outline, pin placement and power grid, and
+the macros start from their 1.0 places. The clock tree keeps the structure of
+section 4. Faster data paths at FF shorten hold, so the hold-buffer share is
+watched against its 10%.
+
+The SRAM power basis of section 8 is for 1.0 GHz. Taking the energy of an
+access as the same at either clock, at 1.1 GHz an SRAM draws 0.6 mW idle
+plus 2.64 mW times its accesses per cycle, or 3.24 mW at full rate
+(estimate). The
+workload has the same accesses per cycle as in section 8, 9.5 over the 16
+macros, which gives a basis of 16 × 0.6 + 2.64 × 9.5 = 34.7 mW against
+32.4 mW at 1.0 GHz (estimate). ``make grade-sram-power`` sets the figure per
+cell from the power run of the grade, and logic power is the sign-off
+command's, on the workload run at 909 ps.
+
+11.5 Files and checks
+---------------------
+
+The grade has a design file, constraints, pin table and build folder apart
+from those of 1.0 and 1.1, so that the two releases are rebuilt and signed
+off as they stand. They are listed below.
+
+=================================  ==============================================
+File or folder                     Content
+=================================  ==============================================
+``sdc/amo_proxy_1100_func.sdc``    functional mode at 909 ps
+``sdc/amo_proxy_shift.sdc``        shift mode, the file of 1.0 and 1.1
+``grade/design.json``              the 1.1 copy of the sources and bench, with
+                                   the clock at 0.909 ns
+``grade/pins.csv``                 die and pin shapes of the 1.1 final DEF
+``grade/grade.mk``                 the ``grade-*`` targets and the pin table
+``signoff/amo_proxy_1100.toml``    sign-off configuration, with the locked
+                                   limits of the grade
+``build/grade``                    synthesis, layout, checks and bench runs
+=================================  ==============================================
+
+The functional file differs from that of 1.0 only in the period and in the
+bounds on ``rst_n`` and the chain ports in ``func``, which are half a cycle.
+Half of 909 ps is 454.5 ps, and the bounds are rounded down to 450 ps.
+
+The floorplan takes the die and every pin shape from ``grade/pins.csv``.
+``scripts/pin_table.tcl`` writes the table from the 1.1 final DEF
+(``make pin-table``). The table is committed so that the grade builds
+without the released layout, and ``make pin-table-check`` holds it to that
+DEF. In sign-off, the frozen check against the same DEF keeps the ports,
+pins, pin order and outline.
+
+The sign-off configuration plants the thirteen faults of 1.1 again, in the
+copy that the bench of the grade reads. The project's checks run on the
+grade's database, with ``make grade-checks`` (scan flush, reset check, clock
+report and shares), ``make grade-check-floorplan`` and
+``make grade-sram-power-check``. Their bad cases are planted in the same
+database (``make grade-checks-bad``, ``grade-check-floorplan-bad`` and
+``grade-sram-power-bad``), so each check is seen to fail there.
+``make signoff`` signs off 1.0, 1.1 and the grade, and CI keeps its aim of
+20 minutes with the grade included.
