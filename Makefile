@@ -45,7 +45,7 @@ include eco/eco.mk
 include grade/grade.mk
 
 .PHONY: all test ci sim synth floorplan place cts route final gds fix equivalence \
-        check-floorplan check-floorplan-bad early signoff signoff-1.0 release views views-check-bad model clean FORCE
+        check-floorplan check-floorplan-bad early signoff signoff-1.0 release release-1.1 views views-check-bad model clean FORCE
 
 all: final
 
@@ -174,33 +174,53 @@ define SIGNOFF_RUN
 	exit $$failed
 endef
 
-# Both configurations: 1.0 from its sources, then 1.1 from the 1.0 database
-# and the patches in eco/. With make -j2 the two sign-off runs go side by side.
-signoff: signoff-1.0 eco-signoff
+# Every configuration: 1.0 from its sources, 1.1 from the 1.0 database and
+# the patches in eco/, and the 1.1 GHz grade from the 1.1 sources. With make
+# -j2 two sign-off runs go side by side; three at once need more memory than
+# the machine has.
+signoff: signoff-1.0 eco-signoff grade-signoff
 
 signoff-1.0: final
 	$(call SIGNOFF_RUN,,$(SIGNOFF_FLAGS))
 
-# The release of 1.1 checks that the 1.0 layout rebuilt unchanged, writes the
-# hand-off views of the ECO database with their check, and applies the
-# release bars to the ECO's sign-off, under which nothing may be open.
-release: eco-layout
+# The release of 1.2 checks that the 1.0 layout rebuilt unchanged, writes the
+# hand-off views of the grade's database with their check, and applies the
+# release bars to the grade's sign-off, under which nothing may be open.
+release: grade-fix eco-layout
+	$(call GRADE_SIGNOFF_RUN,$(MAKE) eco-base-check || failed=1; \
+	  $(MAKE) grade-views grade-views-check-bad || failed=1;,--release)
+
+# The release of 1.1, as it was made: the same with the ECO's views and
+# sign-off.
+release-1.1: eco-layout
 	$(call ECO_SIGNOFF_RUN,$(MAKE) views views-check-bad || failed=1;,--release)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS        := $(BUILD)/views
-VIEW_CHECK   := $(BUILD)/views_check
-VIEW_COPY    := $(VIEW_CHECK)/views
-VIEW_THREADS := $(shell t=$$(( $(THREADS) / 3 )); echo $$(( t < 1 ? 1 : t > 4 ? 4 : t )))
-VIEW_FILES   := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-                $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP)_pins.csv
-VIEW_RAW     := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).raw.lib $(VIEWS)/$(TOP)_$(corner).port_nets.csv)
-MODEL_DERATE := 0.95 1.05
-VIEW_SDCS    := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
-DELIVERED    := $(VIEW_FILES) $(VIEW_SDCS) $(VIEWS)/$(TOP).gds $(VIEWS)/clock_report.txt
+# The folders and the functional SDC are those of release 1.1 unless a grade
+# gives its own (grade/views.mk).
+VIEWS          ?= $(BUILD)/views
+VIEW_CHECK     ?= $(BUILD)/views_check
+VIEW_BAD       ?= $(BUILD)/views_check_bad
+VIEW_FUNC_SDC  ?= sdc/$(TOP)_func.sdc
+VIEW_SHIFT_SDC := sdc/$(TOP)_shift.sdc
+VIEW_COPY      := $(VIEW_CHECK)/views
+VIEW_THREADS   := $(shell t=$$(( $(THREADS) / 3 )); echo $$(( t < 1 ? 1 : t > 4 ? 4 : t )))
+VIEW_FILES     := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+                  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP)_pins.csv
+VIEW_RAW       := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).raw.lib $(VIEWS)/$(TOP)_$(corner).port_nets.csv)
+MODEL_DERATE   := 0.95 1.05
+VIEW_SDCS      := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+DELIVERED      := $(VIEW_FILES) $(VIEW_SDCS) $(VIEWS)/$(TOP).gds $(VIEWS)/clock_report.txt
+
+# VIEW_PORT_BOUNDS=1 gives the models the functional bounds of the chain ports
+# and the recovery and removal arcs of rst_n. The check then also times rst_n
+# as a clocked input, the reading "reset".
+VIEW_PORT_BOUNDS ?= 0
+VIEW_READINGS    := func shift $(if $(filter 1,$(VIEW_PORT_BOUNDS)),reset)
+VIEW_ARCS_FLAGS  := $(if $(filter 1,$(VIEW_PORT_BOUNDS)),--port-bounds)
 
 views: $(VIEWS)/check.txt
 
@@ -214,7 +234,7 @@ VIEW_STAGE ?= 7_eco
 # timing model and the port nets' delays, and scripts/model_ports.py
 # writes the delivered model from the two.
 $(VIEW_FILES) &: $(VIEW_PNR)/$(VIEW_STAGE).odb flow/views.tcl scripts/extract_spef.tcl scripts/model_ports.py \
-                 sdc/amo_proxy_func.sdc | $(VIEWS)/clock_report.txt
+                 $(VIEW_FUNC_SDC) | $(VIEWS)/clock_report.txt
 	rm -f $(VIEW_FILES) $(VIEW_RAW)
 	$(call RUN_VIEWS,SS,1) > $(VIEWS)/views_SS.log 2>&1 & ss=$$!; \
 	$(call RUN_VIEWS,TT,0) > $(VIEWS)/views_TT.log 2>&1 & tt=$$!; \
@@ -234,7 +254,7 @@ $(VIEW_FILES) &: $(VIEW_PNR)/$(VIEW_STAGE).odb flow/views.tcl scripts/extract_sp
 # The SDC of each mode and corner (amo_proxy_func_SS.sdc) is the flow's,
 # read on the final database as sign-off reads it and written out with every
 # value resolved, in a session of its own.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEW_FILES) $(SDC_FILES) scripts/resolve_sdc.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_FILES) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) scripts/resolve_sdc.tcl
 	$(call RUN_VIEWS_SDC,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  > $(VIEWS)/sdc_$*.log 2>&1 || { tail -n 5 $(VIEWS)/sdc_$*.log; rm -f $@; exit 1; }
 	grep '^resolve sdc:' $(VIEWS)/sdc_$*.log
@@ -244,7 +264,8 @@ $(VIEWS)/$(TOP).gds: $(VIEW_PNR)/$(VIEW_STAGE).odb
 	cp $(VIEW_PNR)/$(VIEW_STAGE).gds $@
 
 $(VIEWS)/clock_report.txt: $(VIEW_PNR)/$(VIEW_STAGE).odb
-	$(MAKE) clock-report PNR=$(VIEW_PNR) CHECKS=$(VIEWS)/checks CLOCK_STAGE=$(VIEW_STAGE) AS_BUILT=1
+	$(MAKE) clock-report PNR=$(VIEW_PNR) CHECKS=$(VIEWS)/checks CLOCK_STAGE=$(VIEW_STAGE) AS_BUILT=1 \
+	  FUNC_SDC=$(VIEW_FUNC_SDC)
 	mkdir -p $(VIEWS)
 	cp $(VIEWS)/checks/clock_report_$(VIEW_STAGE).txt $@
 
@@ -253,7 +274,8 @@ $(VIEWS)/clock_report.txt: $(VIEW_PNR)/$(VIEW_STAGE).odb
 # SDC in a session of the same kind, and the worst slacks must agree. Each
 # model is then timed in a wrapper with that SDC and its derate, as the top
 # reads it, and set beside the flat timing at SS, TT and FF. The fast model
-# must have the fast clock-to-output.
+# must have the fast clock-to-output. With the port bounds, rst_n is then
+# timed as a clocked input at each corner, flat and as the model.
 $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	cmp $(VIEW_PNR)/$(VIEW_STAGE).gds $(VIEWS)/$(TOP).gds
 	rm -rf $(VIEW_CHECK)
@@ -265,7 +287,8 @@ $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	  for mode in func shift; do \
 	    export VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_RESULTS=$(abspath $(VIEW_CHECK)); \
 	    log=$(VIEW_CHECK)/flow_$${mode}_$$corner.log; \
-	    VIEWS_FLOW=1 VIEWS_SDC=$(abspath sdc/$(TOP)_$$mode.sdc) \
+	    source=$(abspath $(VIEW_FUNC_SDC)); [ $$mode = func ] || source=$(abspath $(VIEW_SHIFT_SDC)); \
+	    VIEWS_FLOW=1 VIEWS_SDC=$$source \
 	      $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(VIEW_COPY)) > $$log 2>&1 \
 	      || { tail -n 5 $$log; exit 1; }; \
 	    VIEWS_SDC=$(TOP)_$${mode}_$$corner.sdc \
@@ -276,9 +299,24 @@ $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 	      || { tail -n 5 $$log; exit 1; }; \
 	  done; \
 	done
+	$(if $(filter reset,$(VIEW_READINGS)),$(call reset_reading,$(VIEW_COPY),$(VIEW_CHECK),SS TT FF))
 	set -o pipefail; $(PYTHON) scripts/view_arcs.py $(foreach corner,FF TT SS,$(VIEWS)/$(TOP)_$(corner).lib) \
-	  --timing $(VIEW_CHECK) --compare SS TT FF | tee $(VIEWS)/$(TOP)_arcs.txt | tee -a $@.new
+	  --timing $(VIEW_CHECK) --compare SS TT FF $(VIEW_ARCS_FLAGS) | tee $(VIEWS)/$(TOP)_arcs.txt | tee -a $@.new
 	mv $@.new $@
+
+# rst_n timed as a clocked input at corners $(3) on the views in folder $(1),
+# flat and then as the model, with the results in folder $(2)
+define reset_reading
+	for corner in $(3); do \
+	  export VIEWS_CORNER=$$corner VIEWS_MODE=reset VIEWS_RESULTS=$(abspath $(2)) \
+	    VIEWS_SDC=$(TOP)_func_$$corner.sdc; \
+	  log=$(2)/flat_reset_$$corner.log; \
+	  $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(1)) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  log=$(2)/model_reset_$$corner.log; \
+	  VIEWS_MODEL=$(TOP)_$$corner.lib VIEWS_MODEL_DERATE="$(MODEL_DERATE)" \
+	    $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(1)) > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	done
+endef
 
 # Five bad copies must fail: the SS functional SDC with a source of the
 # sign-off helper, which exists on this machine, the same SDC with its first
@@ -286,9 +324,30 @@ $(VIEWS)/check.txt: $(DELIVERED) scripts/check_views.tcl scripts/view_arcs.py
 # the host ports for the model comparison, the layout tool's own SS model
 # without the port corrections, and the delivered SS model with the late
 # clock-to-output of one port 3 ps shorter at the top. That port is the most
-# optimistic of the host outputs in the check.
-VIEW_BAD := $(BUILD)/views_check_bad
-BAD_SDC  := $(TOP)_func_SS.sdc
+# optimistic of the host outputs in the check. With the port bounds, the
+# layout tool's model must also fail on the chain inputs' bound, and the
+# skewed model has the bound of the most optimistic chain output and the
+# recovery and removal of rst_n each made 3 ps optimistic as well.
+BAD_SDC := $(TOP)_func_SS.sdc
+
+# Rows of the skewed model that leave the bound of the most optimistic chain
+# output and the recovery and removal of rst_n each 3 ps optimistic at SS. An
+# arc made d ps smaller is d ps more optimistic, times the late derate for a
+# clock-to-output arc.
+SKEWED_BOUNDS = awk -v late=$(word 2,$(MODEL_DERATE)) ' \
+	FNR == NR { \
+	  if (/at SS/) found = 1; \
+	  if (found && $$1 == "scan_out" && $$2 == "bound" && port == "") { \
+	    port = $$(NF - 1); output = (3 - $$(NF - 2)) / late }; \
+	  if (found && $$1 == "rst_n" && $$2 == "recovery" && recovery == "") recovery = $$(NF - 2) - 3; \
+	  if (found && $$1 == "rst_n" && $$2 == "removal" && removal == "") removal = $$(NF - 2) - 3; \
+	  next } \
+	$$1 == port && $$2 == "chain_bound" { \
+	  printf "%s,chain_bound,%.3f,%.3f\n", port, $$3 - output, $$4 - output } \
+	$$1 == "rst_n" && $$2 == "hold" { printf "rst_n,hold,%.3f,%.3f\n", $$3 + removal, $$4 + removal } \
+	END { if (port == "" || recovery == "" || removal == "") exit 1; \
+	  printf "rst_n,clocked,%.3f,%.3f\n", recovery, recovery }' \
+	$(VIEWS)/$(TOP)_arcs.txt FS=, $(VIEWS)/$(TOP)_SS.port_nets.csv
 
 # model $(2) timed at SS in folder $(1) as the check times the delivered one,
 # where the comparison must fail
@@ -296,14 +355,15 @@ define bad_model
 	mkdir -p $(1)/views
 	cp $(VIEW_COPY)/$(TOP)_pins.csv $(VIEW_COPY)/$(TOP)_func_SS.sdc $(VIEW_COPY)/$(TOP)_shift_SS.sdc $(1)/views
 	cp $(2) $(1)/views/$(TOP)_SS.lib
-	cp $(VIEW_CHECK)/flat_func_SS.csv $(VIEW_CHECK)/flat_shift_SS.csv $(1)
-	for mode in func shift; do \
-	  VIEWS_CORNER=SS VIEWS_MODE=$$mode VIEWS_RESULTS=$(abspath $(1)) VIEWS_SDC=$(TOP)_$${mode}_SS.sdc \
+	cp $(foreach mode,$(VIEW_READINGS),$(VIEW_CHECK)/flat_$(mode)_SS.csv) $(1)
+	for mode in $(VIEW_READINGS); do \
+	  VIEWS_CORNER=SS VIEWS_MODE=$$mode VIEWS_RESULTS=$(abspath $(1)) VIEWS_SDC=$(TOP)_$${mode/reset/func}_SS.sdc \
 	  VIEWS_MODEL=$(TOP)_SS.lib VIEWS_MODEL_DERATE="$(MODEL_DERATE)" \
 	    $(call RUN_VIEWS_CHECK,scripts/check_views.tcl,$(1)/views) > $(1)/model_$$mode.log 2>&1 \
 	    || { tail -n 5 $(1)/model_$$mode.log; exit 1; }; \
 	done
-	if $(PYTHON) scripts/view_arcs.py $(1)/views/$(TOP)_SS.lib --timing $(1) --compare SS > $(1)/arcs.txt 2>&1; then \
+	if $(PYTHON) scripts/view_arcs.py $(1)/views/$(TOP)_SS.lib --timing $(1) --compare SS $(VIEW_ARCS_FLAGS) \
+	    > $(1)/arcs.txt 2>&1; then \
 	  echo "views-check-bad: the comparison of $(notdir $(2)) passed"; exit 1; \
 	fi
 endef
@@ -327,23 +387,30 @@ views-check-bad: $(VIEWS)/check.txt
 	grep '^load $(BAD_SDC) .* FAIL$$' $(VIEW_BAD)/sourced.log
 	grep '^hold slack func SS .* FAIL$$' $(VIEW_BAD)/unresolved.log
 	grep -v '^host_' $(VIEW_CHECK)/flat_func_SS.csv > $(VIEW_BAD)/flat_func_SS.csv
-	cp $(VIEW_CHECK)/flat_shift_SS.csv $(VIEW_CHECK)/model_func_SS.csv $(VIEW_CHECK)/model_shift_SS.csv $(VIEW_BAD)
-	if $(PYTHON) scripts/view_arcs.py $(VIEWS)/$(TOP)_SS.lib --timing $(VIEW_BAD) --compare SS \
+	cp $(filter-out %/flat_func_SS.csv,$(foreach mode,$(VIEW_READINGS),$(foreach kind,flat model,$(VIEW_CHECK)/$(kind)_$(mode)_SS.csv))) \
+	  $(VIEW_BAD)
+	if $(PYTHON) scripts/view_arcs.py $(VIEWS)/$(TOP)_SS.lib --timing $(VIEW_BAD) --compare SS $(VIEW_ARCS_FLAGS) \
 	    > $(VIEW_BAD)/arcs.txt 2>&1; then \
 	  echo "views-check-bad: the comparison without host ports passed"; exit 1; \
 	fi
 	grep '^host_\* in .* FAIL$$' $(VIEW_BAD)/arcs.txt
 	$(call bad_model,$(VIEW_BAD)/raw,$(VIEWS)/$(TOP)_SS.raw.lib)
 	grep -e '^host_\* in .*hold .* FAIL$$' -e '^rst_n .* FAIL$$' $(VIEW_BAD)/raw/arcs.txt
+	$(if $(filter reset,$(VIEW_READINGS)),grep '^scan_in  *bound  *func .* FAIL$$' $(VIEW_BAD)/raw/arcs.txt)
 	port=$$(awk '/at SS/ { found = 1 } found && /^host_\* out +clock to output, late/ { print $$(NF - 1); exit }' \
 	  $(VIEWS)/$(TOP)_arcs.txt); \
 	test -n "$$port" || exit 1; \
 	shorter=$$(awk 'BEGIN { printf "%.3f", -3 / $(word 2,$(MODEL_DERATE)) }'); \
-	{ cat $(VIEWS)/$(TOP)_SS.port_nets.csv; echo "$$port,late,$$shorter,$$shorter"; } > $(VIEW_BAD)/skewed.csv; \
+	{ cat $(VIEWS)/$(TOP)_SS.port_nets.csv; echo "$$port,late,$$shorter,$$shorter"; \
+	  $(if $(filter reset,$(VIEW_READINGS)),$(SKEWED_BOUNDS) || exit 1;) } > $(VIEW_BAD)/skewed.csv; \
 	$(PYTHON) scripts/model_ports.py $(VIEWS)/$(TOP)_SS.raw.lib $(VIEW_BAD)/skewed.csv \
 	  --derate $(MODEL_DERATE) -o $(VIEW_BAD)/$(TOP)_SS_skewed.lib || exit 1
 	$(call bad_model,$(VIEW_BAD)/skewed,$(VIEW_BAD)/$(TOP)_SS_skewed.lib)
 	grep '^host_\* out  clock to output, late .* FAIL$$' $(VIEW_BAD)/skewed/arcs.txt
+	$(if $(filter reset,$(VIEW_READINGS)),grep -e '^scan_out  *bound  *func .* FAIL$$' \
+	  -e '^rst_n  *recovery  *reset .* FAIL$$' -e '^rst_n  *removal  *reset .* FAIL$$' $(VIEW_BAD)/skewed/arcs.txt)
+	$(if $(filter reset,$(VIEW_READINGS)),test $$(grep -c -e '^scan_out  *bound .* FAIL$$' -e '^rst_n  *re.* FAIL$$' \
+	  $(VIEW_BAD)/skewed/arcs.txt) -eq 3)
 	@echo "views-check-bad: the five bad copies failed, as they must"
 
 clean:

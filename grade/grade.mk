@@ -27,10 +27,12 @@ GRADE_VARS = SOURCES=$(ECO_SRC) FUNC_SDC=$(GRADE_SDC) FLOORPLAN_PINS=$(GRADE_PIN
 # cycle, the 1.0 GHz figure scaled with the clock (estimate).
 GRADE_SRAM_FULL_RATE_MW := 3.24
 
+-include grade/views.mk
+
 GRADE_TARGETS := synth floorplan place cts route final fix equivalence early \
                  check-floorplan check-floorplan-bad checks checks-bad \
                  scan-flush reset-check reset-check-netlist clock-report shares \
-                 sram-power sram-power-check sram-power-bad
+                 sram-rates sram-power sram-power-check sram-power-bad
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-sim pin-table pin-table-check grade-signoff \
         grade-release
