@@ -72,15 +72,16 @@ reason = "edge port reset, asserted asynchronously and released through reset_sy
 # the workload at 1.1 GHz. The check adds one figure per cell to each
 # instance's own view power, so each figure below is the least that lifts
 # every instance of the cell to its basis. Written by `make grade-sram-power`
-# from the measured rates and the views' power of the grade's power run.
+# from the measured rates and the views' power of the grade's power run
+# on its first layout.
 [power]
 mode     = "func"
 workload = "test=workload"
 
 [power.macro_mw]
-fakeram7_64x256 = 0.125
-fakeram_256x64  = 0.169
-fakeram7_256x32 = 0.168
+fakeram7_64x256 = 0.094
+fakeram_256x64  = 0.142
+fakeram7_256x32 = 0.141
 
 # -----------------------------------------------------------------------------
 # Frozen against the 1.1 final database
