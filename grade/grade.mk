@@ -34,8 +34,7 @@ GRADE_TARGETS := synth floorplan place cts route final fix equivalence early \
                  scan-flush reset-check reset-check-netlist clock-report shares \
                  sram-rates sram-power sram-power-check sram-power-bad
 
-.PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-sim pin-table pin-table-check grade-signoff \
-        grade-release
+.PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-sim grade-picture pin-table pin-table-check grade-signoff
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(ECO_SRC)/rtl/rtl.f $(ECO)/rtl.f
 	$(MAKE) $* $(GRADE_VARS)
@@ -83,3 +82,13 @@ endef
 
 grade-signoff: grade-fix eco-layout
 	$(call GRADE_SIGNOFF_RUN,,$(SIGNOFF_FLAGS))
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# doc/layout_1100.png, the README's picture of the grade's last database
+grade-picture: $(GRADE_PNR)/$(GRADE_STAGE).odb
+	FLOW_BUILD=$(abspath $(GRADE_PNR)) PICTURE_STAGE=$(GRADE_STAGE) PICTURE_WIDTH=640 \
+	  PICTURE_OUTPUT=$(abspath doc/layout_1100.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
