@@ -48,15 +48,16 @@ RUN_LAYOUT_CHECK = set -o pipefail; \
 # abstract, netlists and pin list; the abstract closes M1 to M7 beyond 2 um of
 # the edge and keeps the straps on M8 and M9
 RUN_VIEWS = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(VIEW_PNR)) VIEWS_STAGE=$(VIEW_STAGE) \
-	FLOW_THREADS=$(VIEW_THREADS) \
+	FLOW_THREADS=$(VIEW_THREADS) FLOW_SDC=$(VIEW_FUNC_SDC) \
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_CORNER=$(1) VIEWS_EXTRAS=$(2) \
+	VIEWS_PORT_BOUNDS=$(VIEW_PORT_BOUNDS) VIEWS_MODEL_DERATE='$(MODEL_DERATE)' \
 	VIEWS_ABSTRACT='-edge_detail 2' \
 	$(LAYOUT_TOOL) -exit flow/views.tcl
 
 # resolved SDC of mode $(1) at corner $(2), from the final database with the
 # views' parasitics
 RUN_VIEWS_SDC = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(abspath $(VIEW_PNR)) VIEWS_STAGE=$(VIEW_STAGE) \
-	FLOW_THREADS=$(VIEW_THREADS) \
+	FLOW_THREADS=$(VIEW_THREADS) FLOW_SDC=$(VIEW_FUNC_SDC) \
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
 	$(LAYOUT_TOOL) -exit scripts/resolve_sdc.tcl
 
