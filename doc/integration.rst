@@ -15,6 +15,11 @@ Specification*, section 4.1), one flop each on scan chains 2 and 9
 (section 6), and timing models that are read with a stated derate and are
 within 2 ps of flat timing on every arc (section 8).
 
+Sections 1 to 9 describe release 1.1. Release 1.2 adds the 1.1 GHz grade
+``amo_proxy_1100``, which drops into the same slot with the same pins and has
+views of its own. Section 10 describes the grade and its views, and where it
+differs from sections 1 to 9 it takes precedence for the grade.
+
 1. Hand-off views
 =================
 
@@ -638,9 +643,11 @@ The limits below apply to the views and to the figures of this note.
   ``BUFx12f`` drivers and larger loads at SS and FF.
 - The arc of ``rst_n`` holds only as the SDC's bound, which ignores clock
   latency. Timed as a clocked input it is pessimistic by the clock insertion
-  (160 to 236 ps).
+  (160 to 236 ps). The grade's models add recovery and removal arcs
+  (section 10.4).
 - The models read the functional bound on ``scan_in`` some 240 ps optimistic
-  at SS, so the chain ports must be timed in shift (section 8).
+  at SS, so the chain ports must be timed in shift (section 8). The grade's
+  models carry the functional bounds of the chain ports (section 10.4).
 - The early clock-to-output tables are told apart only by their ``sdf_cond``,
   and the timer must take the larger of the two arcs for setup and the
   smaller for hold, as the layout tool's timer does. Other timers were not
@@ -654,3 +661,320 @@ The limits below apply to the views and to the figures of this note.
   where a correction finds no arc, where an input's hold arcs have no
   correction, and where the table of the ``rst_n`` bound does not start at an
   ideal clock edge.
+
+10. The 1.1 GHz grade (release 1.2)
+====================================
+
+The grade ``amo_proxy_1100`` is the logic of release 1.1, synthesized and laid
+out afresh for a clock of 909 ps. It is a drop-in for the block of sections 1
+to 9. The cell is still ``amo_proxy``, with the same outline, the same 1,742
+signal ports and the same pin shapes, which the floorplan takes from
+``grade/pins.csv``, the pin table of the 1.1 final DEF. Function, reset and
+test behave as sections 5 and 6 describe. Figures that come from a layout,
+such as the IR drop of section 3, the insertion of section 4 and the chain
+lengths of section 6, are those of release 1.1. The grade's own are in its
+sign-off and in the clock report among its views.
+
+10.1 Pins and constraints
+-------------------------
+
+The pin list of the grade's views gives the same edges, layers and spans as
+section 2. The table repeats them from ``amo_proxy_pins.csv`` of
+``make grade-views``.
+
+===========  ===========================  =====  =====  =====  =====  ===================
+Edge         Ports                        Pins   M4     M5     M6     Span
+===========  ===========================  =====  =====  =====  =====  ===================
+west         ``req_*``, ``cpl_*``         516    295           221    y = 51.0 to 135.7 um
+west         ``clk``                      1      1                    y = 3.18 um
+west         ``rst_n``                    1      1                    y = 4.14 um
+east         ``host_*``                   1,191  697           494    y = 28.3 to 184.5 um
+south        ``scan_en``, ``scan_in``,    33            33            x = 3.18 to 294.3 um
+             ``scan_out``
+===========  ===========================  =====  =====  =====  =====  ===================
+
+The outside delays stay in absolute time, because the fabric crossbar and the
+host port controller do not speed up with the block. Only the period and the
+half-cycle bounds of the functional mode change, and the shift mode is that of
+release 1.1. The table gives the constraint of each port group in the
+functional SDC (``sdc/amo_proxy_1100_func.sdc``), as the pin list records it.
+
+====================================  ====================  ===========  ===========
+Ports                                 Constraint            1.1 (ps)     Grade (ps)
+====================================  ====================  ===========  ===========
+``clk``                               period                1000         909
+``req_*``, ``cpl_*`` (516)            input, output delay   500          500
+``host_*`` in (522), out (669)        input, output delay   400          400
+``rst_n``                             ``set_max_delay``     500          450
+``scan_in``, ``scan_out`` (32)        ``set_max_delay``     500          450
+``scan_en``                           case analysis         0            0
+====================================  ====================  ===========  ===========
+
+10.2 Budgets at 909 ps
+----------------------
+
+The inside budgets lose the whole 91 ps, since the outside delays keep their
+values. The table gives the derated logic and wire delay that each kind of
+path keeps at SS, as the plan derives them (*amo_proxy: Block Implementation
+Plan*, section 11.2). The SRAM clocks stay 50 ps early.
+
+==========================================  ============  ============
+Path                                        1.1 (ps)      Grade (ps)
+==========================================  ============  ============
+Register to register, below one tap         793           702
+Flop to SRAM, setup                         729           638
+SRAM to flop, setup                         727           636
+Link input (``req_*``, ``cpl_*``)           389           298
+Link output (``req_*``, ``cpl_*``)          301           210
+Host input (``host_*``)                     489           398
+Host output (``host_*``)                    401           310
+==========================================  ============  ============
+
+The neighbours' registers must still be clocked as late as the mean clock
+arrival at the block's registers (section 4). The table gives the reference
+register and its arrival at each corner in the grade, from the resolved SDC
+files of ``make grade-views``.
+
+======  ========================================================  ======  ======  ==============
+Corner  Reference register                                        Early   Late    Mean of the
+                                                                  (ps)    (ps)    registers (ps)
+======  ========================================================  ======  ======  ==============
+SS      ``u_issue.deferred_error[19]$_DFFE_PP_``                  235.6   275.9   255.7
+TT      ``u_issue.deferred_error[25]$_DFFE_PP_``                  186.7   218.8   202.8
+FF      ``u_issue.response_data[347]$_DFF_P_``                    161.0   188.2   174.6
+======  ========================================================  ======  ======  ==============
+
+10.3 Views of the grade
+-----------------------
+
+``make grade-views`` writes the views of the grade's last database
+(``build/grade/pnr/7_fix.odb``) into ``build/grade/views``, with the files of
+section 1. It runs the machinery of ``make views`` with the grade's database,
+its functional SDC and folders of its own. ``GRADE_STAGE`` names another
+database of the grade, such as ``6_final``. The models of each corner are
+written in a session of their own, from the functional SDC without its
+driving cells, and the SDC files of both modes are resolved as section 7
+describes. The check reads the views back in ``build/grade/views_check``
+with the items and bars of section 1, and ``make grade-views-check-bad``
+plants the bad copies in ``build/grade/views_check_bad``.
+
+The table gives the worst slack of the flow's SDC and of the delivered SDC in
+the check, from ``make grade-views`` on the grade's 7_fix database. Output
+paths lose 14.6 ps at SS, 11.9 ps at TT and 10.5 ps at FF (20.5, 16.7 and
+14.8 ps in the hold of ``host_*``) against the flow's reference pin, as
+section 7 explains. The bounded chain outputs lose nothing in ``func``,
+because their bound ignores clock latency.
+
+======  ======  ============  ============  ============  ============
+Mode    Corner  Setup (ps)                  Hold (ps)
+                flow          delivered     flow          delivered
+======  ======  ============  ============  ============  ============
+func    SS      +36.1         +36.1         +22.5         +22.5
+func    TT      +161.5        +161.5        +15.6         +15.6
+func    FF      +229.4        +229.4        +7.7          +7.7
+shift   SS      +468.1        +468.1        +22.5         +22.5
+shift   TT      +482.1        +482.1        +15.6         +15.6
+shift   FF      +486.5        +486.5        +7.7          +7.7
+======  ======  ============  ============  ============  ============
+
+10.4 Chain ports and reset in the models
+----------------------------------------
+
+The grade's models are read as section 8 describes and carry its
+corrections. They also model the two items that the views of release 1.1
+left out (``VIEW_PORT_BOUNDS=1`` in ``grade/views.mk``).
+
+The chain ports have their functional bounds. Each arc of a chain port that
+the layout tool writes is conditioned on ``scan_en`` high (``when``) and
+serves shift. Beside it stands a copy conditioned on ``scan_en`` low, which
+serves the functional bound. The copy is written like the bound of ``rst_n``,
+with every row of its tables equal to the row of an ideal clock edge. The
+setup of ``scan_in`` has the early insertion at the first flop of its chain
+added back, and the late clock-to-output of ``scan_out`` has the nominal late
+insertion at the last flop of its chain taken off. The delivered SDC holds ``scan_en`` by case
+analysis, so the timer uses the shift arcs in ``shift`` and the bounded ones
+in ``func``.
+
+``rst_n`` keeps its bound, and also has the synchronizer's recovery and
+removal against ``clk`` (``recovery_rising`` and ``removal_rising``). These
+are the layout tool's setup and hold arcs of the port, written while the
+SDC's hold exception on ``rst_n`` is lifted, and the removal takes the port
+net correction of section 8. With the delivered SDC the bound governs the
+setup side and the false path removes the removal check. A top that times
+``rst_n`` as a clocked input, such as a reset released by a register of the
+neighbours, gets the removal check of the synchronizer. The bound arc then
+still governs the recovery side, pessimistic by the insertion, unless the
+top's timer can disable the ``setup_rising`` arc of ``rst_n`` alone. The layout
+tool's timer cannot, because ``set_disable_timing`` cuts every arc between two
+pins, so the read-back check reads the recovery arc in a copy of the model
+without the bound.
+
+The table gives the amounts added to the tables of the new arcs.
+
+==================================  ==============================  ================  ================  ================
+Arcs                                Added to the tables             SS (ps)           TT (ps)           FF (ps)
+==================================  ==============================  ================  ================  ================
+Bound of ``rst_n``                  early insertion at the          226.0             181.0             156.7
+                                    synchronizer
+Removal of ``rst_n``                delay of the port net           0.6               0.6               0.6
+Recovery of ``rst_n``               nothing                         0                 0                 0
+Functional setup of ``scan_in``     early insertion at the first    221.8 to 245.1    178.0 to 195.6    152.2 to 170.2
+(16)                                flop of the chain
+Functional clock-to-output of       nominal late insertion at the   -272.2 to -248.1  -217.1 to -194.7  -188.4 to -165.7
+``scan_out`` (16)                   last flop, taken off
+==================================  ==============================  ================  ================  ================
+
+The check compares the bounds in ``func`` and adds a reading in which
+``rst_n`` is timed as a clocked input. That reading takes the delivered
+functional SDC, lifts the bound and the hold exception of ``rst_n``, and gives
+the port an input delay of 0 against ``clk``, in flat timing and in the model
+alike. Flat timing applies a bound that ignores clock latency to the path and
+not to the port, so the late arrival at every output is taken from its worst
+path.
+
+10.5 Models against flat timing
+-------------------------------
+
+The tables give the comparison of section 8 for the grade, from
+``make grade-views`` on the grade's 7_fix database. Rows marked ``func`` are
+the chain ports' bounds, and rows marked ``clocked`` are the reading in which
+``rst_n`` is timed as a clocked input. The table gives the comparison at SS.
+
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    138.3   137.0   +0.0       ``req_valid``             -5.9
+``req_*`` in    hold                     257    61.8    61.3    -0.0       ``req_data[123]``         -3.0
+``cpl_*`` in    setup                    1      196.2   196.2   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      86.8    86.7    -0.2       ``cpl_credit``            -0.2
+``host_*`` in   setup                    522    66.1    66.1    +0.0       ``host_wr_ready``         -12.5
+``host_*`` in   hold                     522    50.9    45.7    -0.1       ``host_rsp_data[197]``    -9.0
+``rst_n``       bound                    1      418.1   417.6   -0.5       ``rst_n``                 -0.5
+``scan_in``     setup (shift)            16     5622.5  5622.5  +0.0       ``scan_in[13]``           -5.1
+``scan_in``     hold (shift)             16     85.4    85.2    -0.2       ``scan_in[13]``           -2.2
+``req_*`` out   clock to output, late    1      138.8   138.3   -0.5       ``req_credit``            -0.6
+``req_*`` out   clock to output, early   1      142.1   142.2   +0.0       ``req_credit``            +0.0
+``cpl_*`` out   clock to output, late    257    154.8   154.2   +0.0       ``cpl_data[97]``          -0.6
+``cpl_*`` out   clock to output, early   257    77.7    77.7    +0.1       ``cpl_data[114]``         -0.3
+``host_*`` out  clock to output, late    669    106.4   105.8   +0.7       ``host_wr_data[38]``      -0.9
+``host_*`` out  clock to output, early   669    62.2    62.3    +0.3       ``host_wr_data[25]``      -0.9
+``scan_out``    late (shift)             16     5681.6  5681.7  +0.3       ``scan_out[9]``           -0.5
+``scan_out``    early (shift)            16     86.4    86.1    +0.0       ``scan_out[1]``           -0.3
+``scan_in``     bound (func)             16     116.9   116.8   -0.1       ``scan_in[11]``           -5.2
+``scan_out``    bound (func)             16     178.2   178.5   +0.4       ``scan_out[9]``           -0.3
+``rst_n``       recovery (clocked)       1      1108.1  1107.7  -0.4       ``rst_n``                 -0.4
+``rst_n``       removal (clocked)        1      -274.8  -275.0  -0.3       ``rst_n``                 -0.3
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+
+The table gives the comparison at TT, from the same run.
+
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    231.6   230.3   +0.0       ``req_valid``             -5.9
+``req_*`` in    hold                     257    37.1    36.6    -0.1       ``req_data[199]``         -2.8
+``cpl_*`` in    setup                    1      261.8   261.8   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      52.1    51.9    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    191.5   191.6   +0.0       ``host_wr_ready``         -9.4
+``host_*`` in   hold                     522    33.5    28.7    -0.1       ``host_rsp_data[164]``    -10.9
+``rst_n``       bound                    1      432.1   431.7   -0.4       ``rst_n``                 -0.4
+``scan_in``     setup (shift)            16     5743.1  5743.1  +0.0       ``scan_in[11]``           -5.0
+``scan_in``     hold (shift)             16     46.9    46.8    -0.1       ``scan_in[11]``           -2.2
+``req_*`` out   clock to output, late    1      228.0   227.6   -0.3       ``req_credit``            -0.4
+``req_*`` out   clock to output, early   1      93.8    93.8    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    229.0   228.6   +0.1       ``cpl_data[97]``          -0.4
+``cpl_*`` out   clock to output, early   257    48.0    47.9    -0.1       ``cpl_data[114]``         -0.4
+``host_*`` out  clock to output, late    669    217.4   217.1   +0.7       ``host_wr_data[38]``      -0.6
+``host_*`` out  clock to output, early   669    38.5    38.4    +0.1       ``host_wr_data[367]``     -0.7
+``scan_out``    late (shift)             16     5774.6  5774.5  +0.1       ``scan_out[9]``           -0.2
+``scan_out``    early (shift)            16     57.1    56.9    -0.1       ``scan_out[1]``           -0.4
+``scan_in``     bound (func)             16     230.6   230.2   -0.1       ``scan_in[12]``           -5.0
+``scan_out``    bound (func)             16     259.0   258.9   +0.1       ``scan_out[9]``           -0.3
+``rst_n``       recovery (clocked)       1      1075.4  1075.0  -0.4       ``rst_n``                 -0.4
+``rst_n``       removal (clocked)        1      -222.0  -222.3  -0.3       ``rst_n``                 -0.3
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+
+The table gives the comparison at FF, from the same run.
+
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+Ports           Arc                      Pins   Flat    Model   Optimism   At port                   Pessimism
+                                                (ps)    (ps)    (ps)                                 (ps)
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+``req_*`` in    setup                    257    276.1   275.1   +0.0       ``req_valid``             -4.7
+``req_*`` in    hold                     257    25.6    25.1    -0.1       ``req_data[182]``         -4.0
+``cpl_*`` in    setup                    1      294.4   294.4   +0.0       ``cpl_credit``            +0.0
+``cpl_*`` in    hold                     1      35.2    35.1    -0.1       ``cpl_credit``            -0.1
+``host_*`` in   setup                    522    259.4   259.4   +0.0       ``host_wr_ready``         -7.0
+``host_*`` in   hold                     522    19.1    16.0    -0.1       ``host_rd_ready``         -13.3
+``rst_n``       bound                    1      436.5   436.2   -0.4       ``rst_n``                 -0.4
+``scan_in``     setup (shift)            16     5811.0  5811.0  +0.0       ``scan_in[11]``           -4.6
+``scan_in``     hold (shift)             16     23.1    23.0    -0.1       ``scan_in[12]``           -2.8
+``req_*`` out   clock to output, late    1      270.6   270.3   -0.3       ``req_credit``            -0.3
+``req_*`` out   clock to output, early   1      60.7    60.6    -0.1       ``req_credit``            -0.1
+``cpl_*`` out   clock to output, late    257    271.8   271.5   +0.1       ``cpl_data[97]``          -0.4
+``cpl_*`` out   clock to output, early   257    30.4    30.2    -0.1       ``cpl_data[50]``          -0.3
+``host_*`` out  clock to output, late    669    282.3   281.8   +0.5       ``host_wr_data[38]``      -0.5
+``host_*`` out  clock to output, early   669    24.8    24.8    +0.0       ``host_wr_data[367]``     -0.7
+``scan_out``    late (shift)             16     5823.7  5823.6  +0.0       ``scan_out[9]``           -0.3
+``scan_out``    early (shift)            16     38.6    38.5    -0.1       ``scan_out[1]``           -0.3
+``scan_in``     bound (func)             16     288.8   287.7   -0.0       ``scan_in[12]``           -4.7
+``scan_out``    bound (func)             16     302.0   301.8   -0.1       ``scan_out[9]``           -0.4
+``rst_n``       recovery (clocked)       1      1054.6  1054.3  -0.3       ``rst_n``                 -0.3
+``rst_n``       removal (clocked)        1      -190.2  -190.6  -0.4       ``rst_n``                 -0.4
+==============  =======================  =====  ======  ======  =========  ========================  ==========
+
+No arc is optimistic by more than 0.7 ps (the late clock-to-output of
+``host_wr_data[38]`` at SS and TT). The chain ports' bounds are at most 0.4 ps
+optimistic (``scan_out[9]`` at SS), and pessimistic by up to 5.2 ps on
+``scan_in``, from the driver's lumped load. The recovery and removal of ``rst_n`` are within 0.4 ps
+at every corner. The removal slack is negative in this reading because an
+input delay of 0 releases ``rst_n`` at the clock edge, while the synchronizer
+needs it some 275 ps later at SS.
+
+``make grade-views-check-bad`` shows the five bad copies of section 1 failing
+on the grade's views, with the new comparisons among them. The table gives
+each copy with the items that fail at SS.
+
+=====================================  ===================================================
+Bad copy                               Fails on
+=====================================  ===================================================
+SS functional SDC with                 loading the SDC
+``source /opt/signoff/sdc.tcl``
+Same SDC, first ``-min`` input delay   hold slack, -181.8 ps against the flow's +22.5 ps
+at 0
+Flat timing without the host ports     ``host_*`` in, setup and hold
+Layout tool's own SS model             hold of ``host_*`` in (+11.1 ps), ``req_*`` in
+                                       (+5.2 ps) and ``scan_in`` (+4.5 ps), bound of
+                                       ``rst_n`` (+228.6 ps), functional bound of
+                                       ``scan_in`` (+247.6 ps)
+Delivered SS model, skewed             late clock-to-output of ``host_wr_data[38]``
+                                       (+3.7 ps), functional bound of ``scan_out[9]``,
+                                       recovery and removal of ``rst_n`` (+3.0 ps each)
+=====================================  ===================================================
+
+The skewed copy moves each of its new arcs to 3 ps beyond flat timing at SS,
+from the optimism that the check found. The layout tool's own model is
+pessimistic on the bound of ``scan_out`` by the insertion, so only the skewed
+copy shows that comparison failing.
+
+10.6 Known limits of the grade's views
+--------------------------------------
+
+The limits of section 9 apply to the grade's views as well, except the two on
+``rst_n`` and the chain ports, which the items below replace.
+
+- The chain ports' arcs rely on the timer evaluating ``when`` under case
+  analysis on ``scan_en``, as the layout tool's timer does. A timer that
+  ignores the conditions would time the shift hold of ``scan_out`` on the
+  bounded copy, optimistic by about the insertion at the last flop of the
+  chain (some 250 ps at SS). Other timers were not tried.
+- In a timer that cannot disable one arc of a pin pair alone, the recovery
+  side of a clocked ``rst_n`` is governed by the bound and is pessimistic by
+  the insertion (157 to 226 ps). The recovery arc itself is checked in a copy
+  of the model without the bound.
+- The hold arcs of ``scan_in`` carry no condition. The functional SDC sets a
+  false path on them.
+- The figures of this section come from one run on the grade's 7_fix
+  database. Sections 3, 4 and 6 keep the figures of release 1.1.

@@ -57,9 +57,14 @@ read_spef $spef
 # -----------------------------------------------------------------------------
 
 # A driving cell on clk would be counted into every arc of the model.
+# FLOW_SDC names the functional constraints of another speed grade.
+set func_sdc sdc/amo_proxy_func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+  set func_sdc $::env(FLOW_SDC)
+}
 set ::env(SDC_DRIVERS) 0
 set ::clock_tree_built 1
-read_sdc sdc/amo_proxy_func.sdc
+read_sdc $func_sdc
 
 # -----------------------------------------------------------------------------
 # Timing model
@@ -67,12 +72,18 @@ read_sdc sdc/amo_proxy_func.sdc
 
 # One model serves both modes. The chain inputs need their hold arcs in shift,
 # which the functional SDC's hold exception would leave out, so it is lifted
-# while the model is written.
+# while the model is written. With VIEWS_PORT_BOUNDS=1 the same is done for
+# rst_n, whose hold arc becomes its removal arc.
+set port_bounds [expr {[info exists ::env(VIEWS_PORT_BOUNDS)] && $::env(VIEWS_PORT_BOUNDS)}]
 set chain_in [get_ports scan_in*]
-unset_path_exceptions -hold -from $chain_in
+set lifted $chain_in
+if {$port_bounds} {
+  lappend lifted {*}[get_ports rst_n]
+}
+unset_path_exceptions -hold -from $lifted
 write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top \
   $views/${top}_$corner.raw.lib
-set_false_path -hold -from $chain_in
+set_false_path -hold -from $lifted
 
 # -----------------------------------------------------------------------------
 # Port nets, for the corrections of the model
@@ -104,18 +115,46 @@ foreach port [get_ports -filter "direction == input"] {
 # The bound on rst_n ignores clock latency, while the model's arc counts from
 # the clk pin and credits the early insertion of the synchronizer's clock. The
 # largest such insertion goes back into its setup arc.
-set insertion ""
-foreach end [find_timing_paths -from [get_ports rst_n] -path_delay max \
-               -group_path_count 100 -endpoint_path_count 1] {
-  set arrival [get_property [get_property $end endpoint_clock_pin] arrival_min_rise]
-  if {$insertion eq "" || $arrival > $insertion} {
-    set insertion $arrival
+proc early_insertion {port} {
+  set insertion ""
+  foreach end [find_timing_paths -from $port -path_delay max \
+                 -group_path_count 100 -endpoint_path_count 1] {
+    set arrival [get_property [get_property $end endpoint_clock_pin] arrival_min_rise]
+    if {$insertion eq "" || $arrival > $insertion} {
+      set insertion $arrival
+    }
+  }
+  if {$insertion eq ""} {
+    error "views: no timed path from [get_full_name $port]"
+  }
+  return [format %.3f $insertion]
+}
+
+set insertion [early_insertion [get_ports rst_n]]
+puts $handle [join [list rst_n bound $insertion $insertion] ,]
+
+# The chain ports are bounded in the functional SDC like rst_n. Their bounded
+# copies leave out the early insertion at the first flop of each chain and the
+# late insertion at its last flop, the latter at nominal delay, as the
+# clock-to-output arcs are written. rst_n keeps its clocked arcs as well.
+if {$port_bounds} {
+  puts $handle "rst_n,clocked,0.000,0.000"
+  foreach port $chain_in {
+    set insertion [early_insertion $port]
+    puts $handle [join [list [get_full_name $port] chain_bound $insertion $insertion] ,]
+  }
+  set late [lindex $::env(VIEWS_MODEL_DERATE) 1]
+  foreach port [get_ports scan_out*] {
+    set end [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if {$end eq ""} {
+      error "views: no timed path to [get_full_name $port]"
+    }
+    set flop [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+    set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+    set insertion [format %.3f [expr {-$arrival / $late}]]
+    puts $handle [join [list [get_full_name $port] chain_bound $insertion $insertion] ,]
   }
 }
-if {$insertion eq ""} {
-  error "views: no timed path from rst_n"
-}
-puts $handle [join [list rst_n bound [format %.3f $insertion] [format %.3f $insertion]] ,]
 close $handle
 
 # -----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ GRADE_VARS = SOURCES=$(ECO_SRC) FUNC_SDC=$(GRADE_SDC) FLOORPLAN_PINS=$(GRADE_PIN
 # cycle, the 1.0 GHz figure scaled with the clock (estimate).
 GRADE_SRAM_FULL_RATE_MW := 3.24
 
--include grade/views.mk
+include grade/views.mk
 
 GRADE_TARGETS := synth floorplan place cts route final fix equivalence early \
                  check-floorplan check-floorplan-bad checks checks-bad \

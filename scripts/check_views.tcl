@@ -70,11 +70,24 @@ proc write_port_timing {path} {
     if {$direction eq "output"} {
       set load [format %.3f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
     }
-    set row [list [get_full_name $port] $direction $load]
+    set values {}
     foreach column $columns {
-      lappend row [get_property $port $column]
+      dict set values $column [get_property $port $column]
     }
-    puts $handle [join $row ,]
+
+    # A bound that ignores clock latency acts on the path, while the arrival
+    # at the port still holds the launching clock's latency. The late arrival
+    # at an output is therefore its worst path's required time less slack.
+    if {$direction eq "output"} {
+      foreach edge {rise fall} {
+        set end [lindex [find_timing_paths -${edge}_to $port -path_delay max] 0]
+        if {$end ne ""} {
+          dict set values arrival_max_$edge \
+            [expr {[get_property $end required] - [get_property $end slack]}]
+        }
+      }
+    }
+    puts $handle [join [list [get_full_name $port] $direction $load {*}[dict values $values]] ,]
   }
   close $handle
   puts "port timing: $path"
@@ -113,15 +126,28 @@ proc write_wrapper {path} {
   close $handle
 }
 
+# The reading "reset" times rst_n as a clocked input, for its recovery and
+# removal arcs, on the functional SDC. The bound and the hold exception of the
+# port make way for an input delay of 0 at the clk pin.
+proc clocked_reset {} {
+  set port [get_ports rst_n]
+  unset_path_exceptions -from $port
+  set_input_delay -clock clk 0 $port
+}
+
 # The model as the integration notes tell the top to read it: the delivered
 # SDC of the mode and corner, and the model's cell delays derated early and
 # late by VIEWS_MODEL_DERATE, while its checks, which carry the derate
 # already, are not.
 proc model_session {model corner mode sdc results} {
   global views top
-  read_liberty $views/$model
-  set wrapper $results/${top}_wrapper.v
   file mkdir $results
+  set library $views/$model
+  if {$mode eq "reset"} {
+    set library [without_bound $library $results/[file rootname $model]_clocked.lib]
+  }
+  read_liberty $library
+  set wrapper $results/${top}_wrapper.v
   write_wrapper $wrapper
   read_verilog $wrapper
   link_design ${top}_top
@@ -132,7 +158,58 @@ proc model_session {model corner mode sdc results} {
     set_timing_derate -$side $derate -cell_delay $block
     set_timing_derate -$side 1.0 -cell_check $block
   }
+
+  if {$mode eq "reset"} {
+    clocked_reset
+  }
   write_port_timing $results/model_${mode}_$corner.csv
+}
+
+# The bound of rst_n is a setup arc beside its recovery arc, and governs the
+# recovery side of a clocked rst_n too. The timer cuts every arc between two
+# pins together, so the recovery arc is read in a copy of the model without
+# the bound. A model without a recovery arc is read as it stands.
+proc without_bound {source target} {
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type\s*:\s*recovery_rising} $text]} {
+    return $source
+  }
+  set kept {}
+  set group {}
+  set pin ""
+  set depth 0
+  set dropped 0
+  foreach line [split $text \n] {
+    regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin
+    set before $depth
+    incr depth [expr {[regexp -all "\\\{" $line] - [regexp -all "\\\}" $line]}]
+    if {$pin eq "rst_n" && ([llength $group] || [regexp {^\s*timing\(\)\s*\{} $line])} {
+      if {![llength $group]} {
+        set start $before
+      }
+      lappend group $line
+      if {$depth <= $start} {
+        if {[lsearch -regexp $group {timing_type\s*:\s*setup_rising}] >= 0} {
+          incr dropped
+        } else {
+          lappend kept {*}$group
+        }
+        set group {}
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped != 1} {
+    error "check views: $dropped bounds of rst_n in [file tail $source], not 1"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  puts "check views: rst_n read without its bound from $target"
+  return $target
 }
 
 # With VIEWS_SDC set, the session times the netlist and parasitics of the
@@ -216,6 +293,12 @@ if {[info exists ::env(VIEWS_SDC)]} {
     if {$status} {
       finish
     }
+  }
+
+  if {$mode eq "reset"} {
+    clocked_reset
+    write_port_timing $results/flat_${mode}_$corner.csv
+    finish
   }
 
   # worst slack of the paths from or to a group of ports

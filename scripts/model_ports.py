@@ -20,6 +20,18 @@ ARCS = {
     "bound": ("setup_rising", False, ("rise_constraint", "fall_constraint")),
     "late": ("rising_edge", False, ("cell_rise", "cell_fall")),
 }
+
+# Corrections that add arcs. A chain port keeps its arcs for shift while
+# scan_en is high and gets a copy bounded like rst_n while it is low. A clocked
+# port keeps the layout tool's setup and hold as recovery and removal beside
+# its bound.
+ADDED = {
+    "chain_bound": {"setup_rising": ("rise_constraint", "fall_constraint"),
+                    "rising_edge": ("cell_rise", "cell_fall")},
+    "clocked": {"setup_rising": ("rise_constraint", "fall_constraint")},
+}
+SCAN_ENABLE = "scan_en"
+IDEAL_EDGE = (["related_pin_transition", 0.0], ["input_net_transition", 0.0])
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 
 
@@ -45,7 +57,7 @@ def read_corrections(path):
     corrections = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
-            if row["arc"] not in ARCS:
+            if row["arc"] not in ARCS and row["arc"] not in ADDED:
                 raise ValueError(f"{path}: unknown arc {row['arc']} for {row['port']}")
             corrections[(row["port"], row["arc"])] = (float(row["rise"]), float(row["fall"]))
     return corrections
@@ -69,6 +81,46 @@ def bound_rows(lines, amount):
     return body if len(rows) > 1 else [f'{indent}values("{first}");']
 
 
+def rewrite_tables(lines, pin, amounts, bound, templates):
+    """A timing group's lines with amounts added to the named tables, each row of
+    a table replaced by its first where the arc is a bound."""
+    result = []
+    table = None
+    values = []
+    for line in lines:
+        if match := re.match(r"\s*(\w+)\((\w+)\)\s*\{", line):
+            table = match[1] if match[1] in amounts else None
+            if table and bound and templates.get(match[2]) not in IDEAL_EDGE:
+                raise ValueError(f"{pin}: the {table} of its bound has no ideal clock edge")
+        if table and ("values(" in line or values):
+            values.append(line)
+            if line.rstrip().endswith(");"):
+                if bound:
+                    result.extend(bound_rows(values, amounts[table]))
+                else:
+                    result.extend(shifted(value, amounts[table]) for value in values)
+                values = []
+                table = None
+            continue
+        result.append(line)
+    return result
+
+
+def retyped(lines, timing_type=None, when=None):
+    """A timing group's lines with another timing type, or a condition added."""
+    result = []
+    for line in lines:
+        if match := re.match(r"(\s*)timing_type\s*:", line):
+            if timing_type:
+                line = f"{match[1]}timing_type : {timing_type};"
+            result.append(line)
+            if when:
+                result.append(f'{match[1]}when : "{when}";')
+            continue
+        result.append(line)
+    return result
+
+
 def correct_group(lines, pin, corrections, templates, applied):
     """A timing group's lines with the correction of its pin and arc, if any."""
     text = "\n".join(lines)
@@ -81,28 +133,37 @@ def correct_group(lines, pin, corrections, templates, applied):
         if kind != timing_type[1] or early != is_early or (pin, arc) not in corrections:
             continue
         amounts = dict(zip(tables, corrections[(pin, arc)]))
-        result = []
-        table = None
-        values = []
-        for line in lines:
-            if match := re.match(r"\s*(\w+)\((\w+)\)\s*\{", line):
-                table = match[1] if match[1] in amounts else None
-                if table and arc == "bound" and templates.get(match[2]) != ["related_pin_transition", 0.0]:
-                    raise ValueError(f"{pin}: the {table} of its bound has no ideal clock edge")
-            if table and ("values(" in line or values):
-                values.append(line)
-                if line.rstrip().endswith(");"):
-                    if arc == "bound":
-                        result.extend(bound_rows(values, amounts[table]))
-                    else:
-                        result.extend(shifted(value, amounts[table]) for value in values)
-                    values = []
-                    table = None
-                continue
-            result.append(line)
         applied[(pin, arc)] = applied.get((pin, arc), 0) + 1
-        return result
+        return rewrite_tables(lines, pin, amounts, arc == "bound", templates)
     return lines
+
+
+def port_groups(lines, pin, corrections, templates, applied):
+    """The timing groups of the delivered model for one group of the layout tool's."""
+    text = "\n".join(lines)
+    timing_type = re.search(r"timing_type\s*:\s*(\w+)", text)
+    kind = timing_type[1] if timing_type else None
+    early = "sdf_cond" in text
+
+    if (pin, "chain_bound") in corrections and kind in ("setup_rising", "rising_edge"):
+        shift = retyped(correct_group(lines, pin, corrections, templates, applied), when=SCAN_ENABLE)
+        if early:
+            return shift
+        tables = ADDED["chain_bound"][kind]
+        amounts = dict(zip(tables, corrections[(pin, "chain_bound")]))
+        function = rewrite_tables(lines, pin, amounts, True, templates)
+        applied[(pin, "chain_bound")] = applied.get((pin, "chain_bound"), 0) + 1
+        return shift + retyped(function, when=f"!{SCAN_ENABLE}")
+
+    if (pin, "clocked") in corrections and kind == "hold_rising":
+        return retyped(correct_group(lines, pin, corrections, templates, applied), "removal_rising")
+    if (pin, "clocked") in corrections and kind == "setup_rising":
+        amounts = dict(zip(ADDED["clocked"][kind], corrections[(pin, "clocked")]))
+        recovery = retyped(rewrite_tables(lines, pin, amounts, False, templates), "recovery_rising")
+        applied[(pin, "clocked")] = applied.get((pin, "clocked"), 0) + 1
+        return recovery + correct_group(lines, pin, corrections, templates, applied)
+
+    return correct_group(lines, pin, corrections, templates, applied)
 
 
 def main():
@@ -125,6 +186,9 @@ def main():
     comment = (f"Clock-to-output arcs at nominal delay, for the top to derate by {early} early "
                f"and {late} late. Setup and hold arcs carry the derate. Input hold arcs without "
                f"the port net delay, rst_n setup without the clock.")
+    if any(arc in ADDED for _, arc in corrections):
+        comment += (f" Chain ports bounded without the clock while {SCAN_ENABLE} is low, "
+                    f"rst_n also as recovery and removal.")
     output = [source[0], f"/* Port arcs corrected by scripts/model_ports.py from "
                          f"{Path(arguments.model).name} and {Path(arguments.corrections).name}. */"]
     applied = {}
@@ -150,7 +214,7 @@ def main():
         if depth <= group_depth:
             if re.search(r"timing_type\s*:\s*hold_rising", "\n".join(group)):
                 holds.add(pin)
-            output.extend(correct_group(group, pin, corrections, templates, applied))
+            output.extend(port_groups(group, pin, corrections, templates, applied))
             group = None
 
     failures = []
@@ -170,10 +234,13 @@ def main():
     Path(arguments.output).write_text("\n".join(output) + "\n")
     corrected = [key for key in applied if key[1] == "hold"]
     largest = max(corrected, key=lambda key: max(corrections[key]), default=None)
+    chains = [max(corrections[key]) for key in applied if key[1] == "chain_bound"]
     print(f"model ports: {Path(arguments.output).name}, hold arcs of {len(corrected)} inputs"
           + (f" (largest {max(corrections[largest]):.1f} ps, {largest[0]})" if largest else "")
           + "".join(f", {arc} of {port} {max(corrections[(port, arc)]):+.1f} ps"
-                    for port, arc in sorted(applied) if arc != "hold"))
+                    for port, arc in sorted(applied) if arc not in ("hold", "chain_bound"))
+          + (f", bounds of {len(chains)} chain ports {min(chains):+.1f} to {max(chains):+.1f} ps"
+             if chains else ""))
     return 0
 
 

@@ -90,8 +90,12 @@ proc object_names {argument} {
   return [list objects [lmap kind $kinds name $names {list $kind $name}]]
 }
 
-set ::clock_tree_built 1
+# FLOW_SDC names the functional constraints of another speed grade.
 set source_sdc sdc/${top}_$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLOW_SDC)]} {
+  set source_sdc $::env(FLOW_SDC)
+}
+set ::clock_tree_built 1
 read_sdc $source_sdc
 
 foreach command $commands {

@@ -84,6 +84,8 @@ ARCS = {
     "setup": "setup",
     "hold": "hold",
     "bound": "setup",
+    "recovery": "setup",
+    "removal": "hold",
     "clock to output, late": "setup",
     "clock to output, early": "hold",
 }
@@ -106,6 +108,19 @@ PORT_GROUPS = (
 NOT_COMPARED = (
     "rst_n hold: both SDC files set a false path on it",
     "scan_in and scan_out in func: no function, bounded by set_max_delay only",
+    "scan_en: held by case analysis in both modes, no arc",
+)
+
+# With the port bounds, the chain ports are also compared on their functional
+# bounds, and rst_n on its recovery and removal arcs in the reading "reset",
+# which times it as a clocked input.
+PORT_BOUNDS = (
+    ("scan_in", r"scan_in.*", "input", "func", ("bound",)),
+    ("scan_out", r"scan_out.*", "output", "func", ("bound",)),
+    ("rst_n", r"rst_n", "input", "reset", ("recovery", "removal")),
+)
+NOT_COMPARED_BOUNDS = (
+    "rst_n hold in func and shift: both SDC files set a false path on it",
     "scan_en: held by case analysis in both modes, no arc",
 )
 EDGES = ("rise", "fall")
@@ -131,11 +146,13 @@ def slack(row, check, edge):
     return value if abs(value) != float("inf") and value == value else None
 
 
-def compare(folder, corner, bar):
+def compare(folder, corner, bar, port_bounds=False):
     """Lines of the comparison at one corner, and the number of failures."""
+    modes = ("func", "shift", "reset") if port_bounds else ("func", "shift")
+    groups = PORT_GROUPS + PORT_BOUNDS if port_bounds else PORT_GROUPS
     timing = {}
     for kind in ("flat", "model"):
-        for mode in ("func", "shift"):
+        for mode in modes:
             path = Path(folder) / f"{kind}_{mode}_{corner}.csv"
             if not path.is_file():
                 return [f"no port timing {path.name} at {corner}  FAIL"], 1
@@ -145,7 +162,7 @@ def compare(folder, corner, bar):
              f"{'ports':12s}{'arc':25s}{'mode':>6s}{'timed':>6s}{'flat':>9s}{'model':>9s}"
              f"{'optimism':>10s}  {'port':20s}{'pessimism':>10s}"]
     failures = 0
-    for name, pattern, direction, mode, arcs_of_group in PORT_GROUPS:
+    for name, pattern, direction, mode, arcs_of_group in groups:
         flat_rows = timing[("flat", mode)]
         model_rows = timing[("model", mode)]
         ports = [port for port, row in flat_rows.items()
@@ -179,17 +196,17 @@ def compare(folder, corner, bar):
             lines.append(f"{name:12s}{arc:25s}{mode:>6s}{timed:6d}{flat_worst:9.1f}{model_worst:9.1f}"
                          f"{optimism:+10.1f}  {port:20s}{pessimism:+10.1f}{verdict}")
     # A port timed flat that no group names would pass unseen.
-    for mode in ("func", "shift"):
+    for mode in modes:
         for port, row in timing[("flat", mode)].items():
             named = any(row["direction"] == direction and re.fullmatch(pattern, port)
-                        for _, pattern, direction, _, _ in PORT_GROUPS)
+                        for _, pattern, direction, _, _ in groups)
             timed = any(slack(row, check, edge) is not None
                         for check in ("setup", "hold") for edge in EDGES)
             if timed and not named:
                 lines.append(f"{port:37s}{mode:>6s}  timed flat, in no group  FAIL")
                 failures += 1
     lines.append("not compared:")
-    lines.extend(f"  {reason}" for reason in NOT_COMPARED)
+    lines.extend(f"  {reason}" for reason in (NOT_COMPARED_BOUNDS if port_bounds else NOT_COMPARED))
     return lines, failures
 
 
@@ -201,6 +218,8 @@ def main():
     parser.add_argument("--timing", help="folder of the read-back check's port timing files")
     parser.add_argument("--compare", nargs="*", default=[], help="corners to compare with flat timing")
     parser.add_argument("--bar", type=float, default=2.0, help="largest optimism allowed, ps")
+    parser.add_argument("--port-bounds", action="store_true",
+                        help="compare the chain ports' bounds and the clocked arcs of rst_n too")
     arguments = parser.parse_args()
 
     pattern = {"input": arguments.inputs, "output": arguments.outputs}
@@ -233,7 +252,7 @@ def main():
             print(f"view arcs: no port timing for {corner}  FAIL")
             failures += 1
             continue
-        lines, failed = compare(arguments.timing, corner, arguments.bar)
+        lines, failed = compare(arguments.timing, corner, arguments.bar, arguments.port_bounds)
         print()
         print("\n".join(lines))
         failures += failed
