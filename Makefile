@@ -188,7 +188,7 @@ signoff-1.0: final
 # release bars to the grade's sign-off, under which nothing may be open.
 release: grade-fix eco-layout
 	$(call GRADE_SIGNOFF_RUN,$(MAKE) eco-base-check || failed=1; \
-	  $(MAKE) grade-views grade-views-check-bad || failed=1;,--release)
+	  $(MAKE) grade-views grade-views-check-bad || failed=1;,--release $(SIGNOFF_FLAGS))
 
 # The release of 1.1, as it was made: the same with the ECO's views and
 # sign-off.
