@@ -483,7 +483,6 @@ Ports           Arc                      Pins   Flat    Model   Optimism   At po
 ``host_*`` out  clock to output, early   669    60.5    60.6    +0.3       ``host_wr_data[151]``     -0.9
 ``scan_out``    late (shift)             16     5699.1  5699.2  +0.3       ``scan_out[10]``          -0.4
 ``scan_out``    early (shift)            16     102.8   102.7   +0.1       ``scan_out[1]``           -0.4
-==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    263.1   263.1   +0.0       ``req_valid``             -4.9
 ``req_*`` in    hold                     257    55.4    52.9    -0.0       ``req_data[199]``         -4.2
 ``cpl_*`` in    setup                    1      274.7   274.8   +0.0       ``cpl_credit``            +0.0
@@ -526,7 +525,6 @@ Ports           Arc                      Pins   Flat    Model   Optimism   At po
 ``host_*`` out  clock to output, early   669    38.2    38.1    +0.1       ``host_wr_data[151]``     -0.8
 ``scan_out``    late (shift)             16     5790.7  5790.7  +0.2       ``scan_out[10]``          -0.3
 ``scan_out``    early (shift)            16     61.7    61.5    -0.1       ``scan_out[1]``           -0.4
-==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    345.8   341.5   +0.0       ``req_valid``             -5.2
 ``req_*`` in    hold                     257    34.0    31.3    -0.1       ``req_data[111]``         -3.6
 ``cpl_*`` in    setup                    1      349.1   349.1   +0.0       ``cpl_credit``            +0.0
@@ -569,7 +567,6 @@ Ports           Arc                      Pins   Flat    Model   Optimism   At po
 ``host_*`` out  clock to output, early   669    26.2    26.2    +0.1       ``host_wr_data[151]``     -0.6
 ``scan_out``    late (shift)             16     5840.6  5840.5  -0.0       ``scan_out[10]``          -0.3
 ``scan_out``    early (shift)            16     38.6    38.4    -0.1       ``scan_out[1]``           -0.4
-==============  =======================  =====  ======  ======  =========  ========================  ==========
 ``req_*`` in    setup                    257    380.4   377.1   +0.0       ``req_valid``             -4.2
 ``req_*`` in    hold                     257    20.8    17.9    -0.1       ``req_data[201]``         -4.6
 ``cpl_*`` in    setup                    1      382.6   382.6   +0.0       ``cpl_credit``            +0.0
