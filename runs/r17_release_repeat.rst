@@ -4,7 +4,7 @@ R17: Release 1.1 repeated on a new machine
 
 The machine that ran R16 was replaced, with the same tool versions
 (``tools/README.rst``). This run repeats R16: ``make release THREADS=8
-SIGNOFF_JOBS=4`` from a fresh clone of commit 476d0b1 (tag ``v1.1``), with
+SIGNOFF_JOBS=4`` from a fresh clone of commit 476d0b1, the 1.1 release, with
 an empty environment and an empty build folder, beside CI on commit 047b635.
 Every step passed and the target ended after 289 minutes (R16: 129). The
 port audit of the sign-off command (checks sdc, constrained, exceptions and
