@@ -2,18 +2,139 @@
 amo_proxy: Releases
 =====================================
 
+Release 1.2 of the remote atomics proxy adds the 1.1 GHz grade
+``amo_proxy_1100``, the function of release 1.1 synthesized and laid out
+afresh at 909 ps in the outline, pins and pin order of the 1.0 GHz part. Its
+figures come from commit e7e6b63 and the runs R18 to R20 that it records. The
+grade passed its whole sign-off (run R19, SIGNOFF PASS), but it has not yet
+been signed off under the release bars (section 3). Releases 1.1 (commit
+476d0b1, section 5) and 1.0 (commit a218404, section 6) are unchanged and
+stay buildable from the same tree. A clone of the repository holds no tags,
+so each release is named by its commit.
+
+1. Contents
+===========
+
+The grade adds the files below to the tree of 1.1. It reads the 1.1 copy of
+the sources that make writes into ``build/eco/src``, and changes no RTL.
+
+=================================  ==============================================
+File or folder                     Content
+=================================  ==============================================
+``sdc/amo_proxy_1100_func.sdc``    functional constraints at 909 ps
+``grade/design.json``              the 1.1 copy of the sources and bench, with
+                                   the clock at 0.909 ns
+``grade/pins.csv``                 die and pin shapes of the 1.1 final DEF,
+                                   written by ``scripts/pin_table.tcl``
+``grade/grade.mk``                 the ``grade-*`` targets, the pin table and
+                                   the grade's sign-off
+``grade/views.mk``                 the grade's hand-off views and their check
+``signoff/amo_proxy_1100.toml``    sign-off configuration, with the locked
+                                   limits ``amo_proxy_1100.limits.toml``
+``doc/layout_1100.png``            picture of the grade's layout
+=================================  ==============================================
+
+``make grade-views`` writes the grade's hand-off views into
+``build/grade/views``, with the same files as the views of 1.1 (section 5.1).
+The timing models also carry the chain ports' functional bounds and the
+recovery and removal of ``rst_n`` (*amo_proxy: Integration Notes*, section
+10).
+
+2. Rebuilding
+=============
+
+``make release THREADS=8`` in a fresh clone checks that the 1.0 layout
+rebuilt to its release hashes, builds the 1.1 ECO and the grade, runs the own
+checks on the grade's database with their bad cases, writes and checks the
+grade's views and signs the grade off under the release bars. The layout
+repeats exactly only at a fixed thread count, and every release was built at
+8 threads. The targets below rebuild one part of the grade each.
+
+=============================  ================================================
+Target                         Result
+=============================  ================================================
+``make grade-final``           the grade's layout to GDS,
+                               ``build/grade/pnr/6_final.odb``
+``make grade-fix``             the scripted fix stage on it,
+                               ``build/grade/pnr/7_fix.odb``, the grade's last
+                               database
+``make grade-checks``          the own checks on the grade's database
+``make grade-views``           the grade's hand-off views and their check
+``make grade-signoff``         the grade's sign-off with its own checks
+``make signoff``               the sign-offs of 1.0, 1.1 and the grade
+``make release``               the grade's sign-off with its views, under the
+                               release bars
+=============================  ================================================
+
+3. Sign-off
+===========
+
+Run R19 was ``make grade-signoff`` with ``--record`` on the layout of run
+R18. The sign-off command ended in SIGNOFF PASS with 30 checks passed;
+antenna, rebuilt, levels and record had nothing to judge. The own checks on
+the grade's database passed, and each of their bad cases, planted in the
+same database, failed as it must. ``runs/signoff.csv`` holds the run's
+figures from commit e7e6b63. The table gives the main figures.
+
+==========================================  ======================================
+Figure                                      R19
+==========================================  ======================================
+Setup, func at SS, TT, FF                   +36.1, +162.4, +230.0 ps
+Hold, func at SS, TT, FF                    +22.5, +15.6, +7.8 ps
+Setup, shift at SS, TT, FF                  +468.1, +482.1, +486.5 ps
+TNS, every mode and corner                  0
+Clock insertion at SS (clock report)        220.1 to 303.8 ps
+Skew across flops at SS (clock report)      38.5 ps
+Port registers from their mean              17.2 ps (clock report), 15.3 ps
+                                            (sign-off)
+Hold buffers, SLVT cells                    5.98% of cell area, 6.81% of cells
+Cells at synthesis, cell area               57,951, 10,518.4 um2
+Power at TT, workload (estimate)            84.1 mW, 52.6 mW of it SRAMs
+IR drop, VDD and VSS (estimate)             0.92%, 0.85%
+Planted faults                              13 of 13 caught
+==========================================  ======================================
+
+Run R20, ``make release`` from a fresh clone of fb524bd, rebuilt the 1.0
+layout to its hashes and the 1.1 and grade layouts byte for byte, and passed
+the own checks, the views of the grade (no model arc optimistic by more than
+0.7 ps against flat timing at SS, TT and FF) and the bad copies of the views'
+check. Its sign-off command refused to run under the release bars, because
+``runs/signoff.csv`` held no figures of the grade then. The release run of a
+commit that holds R19's record has not been made, since it takes about three
+and a half hours. The records are ``runs/r18_grade_first_layout.rst``,
+``runs/r19_grade_signoff.rst`` and ``runs/r20_grade_release_attempt.rst``.
+
+4. Known weaknesses
+===================
+
+The weaknesses of 1.1 (section 5.4) stand for the grade too, except that the
+ECO's loss of setup slack is gone and the worst slew is 0.228 of 0.32 ns. The
+grade adds these.
+
+- The release run under the release bars is still to be made.
+- The SRAM power basis at 1.1 GHz is the 1.0 GHz figure scaled with the
+  clock, and its access rates come from the workload run of the 1.0 RTL,
+  which the 1.1 change does not alter.
+- The ``rst_n`` recovery arc of the grade's models is read only in a copy of
+  the model without the bound, and the chain ports' functional bounds rely
+  on a timer that honours ``when`` conditions.
+- SLVT is unlocked only in the clock stage's repair, and the shares check
+  judges the cap afterwards. No stage stops the repair at 25% by itself.
+
+5. Release 1.1
+==============
+
 Release 1.1 of the remote atomics proxy is release 1.0 with one functional
-change, made as an ECO on the routed 1.0 database, at commit 476d0b1, tagged
-``v1.1``. An atomic whose address enabled windows hold, but none of them with
+change, made as an ECO on the routed 1.0 database, at commit 476d0b1. An atomic whose address enabled windows hold, but none of them with
 its kind permitted, completes with completer abort (CA) instead of UR
 (*amo_proxy: Interface and Register Specification*, section 4.1). The 1.0
 sources are unchanged, and ``make`` still rebuilds the 1.0 layout byte for
 byte. The release was signed off by run R16, ``make release`` from a fresh
 clone of that commit, which ended in SIGNOFF PASS under the release bars with
-nothing open. Release 1.0 (section 5) stays buildable from the same tree.
+nothing open. Release 1.0 (section 6) stays buildable from the same tree.
 
-1. Contents
-===========
+5.1 Contents
+------------
 
 The sources of the release are listed below. The 1.0 folders are unchanged
 apart from documents, and the change is held in ``eco/``.
@@ -69,10 +190,10 @@ Read-back check                     ``check.txt``
 timing models, their read-back check and the figures that the port
 integrator needs.
 
-2. Rebuilding
-=============
+5.2 Rebuilding
+--------------
 
-``make release THREADS=8`` in a fresh clone rebuilds release 1.1: the 1.0
+``make release-1.1 THREADS=8`` (``make release`` at the time of the release) in a fresh clone rebuilds release 1.1: the 1.0
 layout from the RTL, which must match the hashes of run R13, then the ECO on
 it, the own checks, the views and the sign-off under the release bars. The
 layout repeats exactly only at a fixed thread count, and both releases were
@@ -90,7 +211,7 @@ Target                      Result
 ``make eco-checks``         the own checks on the 1.1 database
 ``make signoff``            both sign-offs: 1.0 from its sources and 1.1 from
                             the 1.0 database and the patches
-``make release``            the 1.1 sign-off with the views, under the
+``make release-1.1``        the 1.1 sign-off with the views, under the
                             release bars
 ==========================  ==================================================
 
@@ -98,8 +219,8 @@ Target                      Result
 the installed sign-off command, OpenROAD, KLayout, Verilator, Python 3 and
 the four implementation tools of ``tools/README.rst``.
 
-3. Sign-off
-===========
+5.3 Sign-off
+------------
 
 Run R16 signed off the release. It was ``make release THREADS=8
 SIGNOFF_JOBS=4`` from a fresh clone of commit 476d0b1, with an empty
@@ -142,8 +263,8 @@ listed. The goals on the ECO's size, set before the sign-off run, held
 (``signoff/amo_proxy_eco.toml``). The records are ``runs/r16_release.rst``,
 ``runs/r15_make_signoff.rst`` and ``runs/r14_eco_layout.rst``.
 
-4. Known weaknesses
-===================
+5.4 Known weaknesses
+--------------------
 
 The weaknesses below are known at the release. None of them is a failed
 check.
@@ -179,10 +300,10 @@ check.
 - The ECO's netlist patch matches nets by random patterns. Its equivalence
   rests on the sign-off command's proof, not on the patterns.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-Release 1.0 is commit a218404, tagged ``v1.0``, signed off by run R13
+Release 1.0 is commit a218404, signed off by run R13
 (``make release``, SIGNOFF PASS under the release bars, 30 checks passed, 94
 minutes) and run R12 (``make signoff`` with ``--record``). Its layout is the
 one that ``make final`` builds from this tree, which ``make eco-base-check``
