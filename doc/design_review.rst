@@ -352,8 +352,8 @@ check or run that covers each on the ECO database.
 
 The plan of the 1.1 GHz grade (*amo_proxy: Block Implementation Plan*,
 section 11) was reviewed in the same way, against the requirements and the
-documents of 1.0 and 1.1. Its budgets at 909 ps recomputed correctly. The five faults below carry the numbers of that
-review, 18 to 22, with the release in front. The last column names the check
+documents of 1.0 and 1.1. Its budgets at 909 ps recomputed correctly. The five faults below carry the
+numbers of that review, 18 to 22, with the release in front. The last column names the check
 or run that covers each.
 
 .. list-table::
@@ -415,9 +415,11 @@ or run that covers each.
        repair is expected to add SLVT, the shares check, clock report, scan
        flush and floorplan check would have had no bad case of their own.
      - medium
-     - The shares check judges the cap on the grade's database, and the
-       repair stage stops short of it. The bad cases of the project's
-       checks are planted in the grade's database as well.
+     - The shares check judges the cap on the grade's database (6.81% in
+       run R19). SLVT is unlocked only in the clock stage's repair, and no
+       stage stops that repair at the cap by itself, which stays a listed
+       weakness. The bad cases of the project's checks are planted in the
+       grade's database as well.
      - ``make grade-checks``, ``grade-checks-bad`` and
        ``grade-check-floorplan-bad`` on the grade's database
    * - 1.2-22
