@@ -643,8 +643,9 @@ Synthesis runs at 909 ps with the structure of the 1.0 script and uses LVT
 where a cone needs it. SLVT cells enter only through the layout's repair,
 because they cost leakage, which the cap of 25% of cells stands for. The
 sign-off command counts no threshold flavour, so the project's shares check
-judges the cap on the grade's database, and the repair stage stops short of
-it. The floorplan reuses the 1.0 outline, pin placement and power grid, and
+judges the cap on the grade's database. SLVT is unlocked only in the repair
+after the clock tree, and the routing and fix stages keep it locked. The
+floorplan reuses the 1.0 outline, pin placement and power grid, and
 the macros start from their 1.0 places. The clock tree keeps the structure of
 section 4. Faster data paths at FF shorten hold, so the hold-buffer share is
 watched against its 10%.
