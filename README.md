@@ -95,7 +95,9 @@ Closed at 1.2:
   the functional bounds of the chain ports and `rst_n` as recovery and
   removal arcs beside its bound ([doc/integration.rst](doc/integration.rst),
   section 10).
-- CI with the grade in it (see below).
+- CI with the grade in it (see below): `.ci/run` passed 9 of 9 steps on
+  commit e7e6b63 in a fresh clone with an empty environment, in 15 minutes
+  50 seconds at 8 threads.
 
 Open:
 
