@@ -109,7 +109,9 @@ Open:
   layout rebuilt to its release hashes (three times), the 1.1 ECO DEF came
   out the same in the working tree and in R20, and a partial sign-off of 1.1
   (lock, design, bench, equiv, frozen, slack, electrical) passed with the
-  slacks of R15. The goals check of that partial run reported no die area,
+  slacks of R15. `make views views-check-bad` on the 1.1 database passed
+  with the changed view scripts (at most +0.9 ps of optimism, as in R16),
+  and its five bad copies failed. The goals check of that partial run reported no die area,
   because the check that measures it was left out.
 - Mutant survivor 105 (an append held one cycle) changes only a delay that
   the interface leaves unbounded ([tb/README.rst](tb/README.rst)).
