@@ -5,9 +5,9 @@ amo_proxy: Releases
 Release 1.2 of the remote atomics proxy adds the 1.1 GHz grade
 ``amo_proxy_1100``, the function of release 1.1 synthesized and laid out
 afresh at 909 ps in the outline, pins and pin order of the 1.0 GHz part. Its
-figures come from commit e7e6b63 and the runs R18 to R20 that it records. The
-grade passed its whole sign-off (run R19, SIGNOFF PASS), but it has not yet
-been signed off under the release bars (section 3). Releases 1.1 (commit
+figures come from the runs R18 to R21. The grade passed its whole sign-off
+with ``--record`` (run R19) and under the release bars from a fresh clone of
+commit 3456218 (run R21), each with SIGNOFF PASS (section 3). Releases 1.1 (commit
 476d0b1, section 5) and 1.0 (commit a218404, section 6) are unchanged and
 stay buildable from the same tree. A clone of the repository holds no tags,
 so each release is named by its commit.
@@ -69,15 +69,25 @@ Target                         Result
 3. Sign-off
 ===========
 
+Run R21, ``make release THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone of
+commit 3456218 with an empty environment and an empty build folder, is the
+release run of 1.2. The sign-off command ended in SIGNOFF PASS under the
+release bars with 31 checks passed: record passed 18 of 18, comparing the
+run's figures with those that run R19 wrote to ``runs/signoff.csv``, and
+antenna, rebuilt and levels had nothing to judge. In the same run the 1.0
+layout rebuilt to the hashes of release 1.0, the grade's ``7_fix`` DEF and
+netlist came out byte for byte as R18's, the own checks on the grade's
+database passed and each of their bad cases, planted in the same database,
+failed as it must; the grade's views passed their check (no model arc
+optimistic by more than 0.7 ps against flat timing at SS, TT and FF) and
+their five bad copies failed. The target took 4 hours 17 minutes, 189
+minutes of them in the sign-off command's port audit.
+
 Run R19 was ``make grade-signoff`` with ``--record`` on the layout of run
-R18. The sign-off command ended in SIGNOFF PASS with 30 checks passed;
-antenna, rebuilt, levels and record had nothing to judge. The own checks on
-the grade's database passed, and each of their bad cases, planted in the
-same database, failed as it must. ``runs/signoff.csv`` holds the run's
-figures from commit e7e6b63. The table gives the main figures.
+R18, and R21's figures equal R19's in every digit that the table gives.
 
 ==========================================  ======================================
-Figure                                      R19
+Figure                                      R19 and R21
 ==========================================  ======================================
 Setup, func at SS, TT, FF                   +36.1, +162.4, +230.0 ps
 Hold, func at SS, TT, FF                    +22.5, +15.6, +7.8 ps
@@ -94,15 +104,11 @@ IR drop, VDD and VSS (estimate)             0.92%, 0.85%
 Planted faults                              13 of 13 caught
 ==========================================  ======================================
 
-Run R20, ``make release`` from a fresh clone of fb524bd, rebuilt the 1.0
-layout to its hashes and the 1.1 and grade layouts byte for byte, and passed
-the own checks, the views of the grade (no model arc optimistic by more than
-0.7 ps against flat timing at SS, TT and FF) and the bad copies of the views'
-check. Its sign-off command refused to run under the release bars, because
-``runs/signoff.csv`` held no figures of the grade then. The release run of a
-commit that holds R19's record has not been made, since it takes about three
-and a half hours. The records are ``runs/r18_grade_first_layout.rst``,
-``runs/r19_grade_signoff.rst`` and ``runs/r20_grade_release_attempt.rst``.
+Run R20, an earlier ``make release`` from a fresh clone of fb524bd, rebuilt
+and checked the same, but its sign-off command refused the release bars,
+because ``runs/signoff.csv`` held no figures of the grade then. The records
+are ``runs/r18_grade_first_layout.rst``, ``runs/r19_grade_signoff.rst``,
+``runs/r20_grade_release_attempt.rst`` and ``runs/r21_grade_release.rst``.
 
 4. Known weaknesses
 ===================
@@ -111,7 +117,6 @@ The weaknesses of 1.1 (section 5.4) stand for the grade too, except that the
 ECO's loss of setup slack is gone and the worst slew is 0.228 of 0.32 ns. The
 grade adds these.
 
-- The release run under the release bars is still to be made.
 - The SRAM power basis at 1.1 GHz is the 1.0 GHz figure scaled with the
   clock, and its access rates come from the workload run of the 1.0 RTL,
   which the 1.1 change does not alter.

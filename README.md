@@ -25,29 +25,27 @@ it ([grade/grade.mk](grade/grade.mk)). Releases 1.0 and 1.1 are unchanged:
 `make` still rebuilds the 1.0 layout to its release hashes and the 1.1 ECO
 from it.
 
-The figures come from commit e7e6b63 and the runs that it records. Run R19
-was `make grade-signoff` with `--record` on the layout of run R18 (commit
-1224b2b, whose layout inputs later commits leave unchanged): the whole
-sign-off of the grade ended in **SIGNOFF PASS** with 30 checks passed, among
-them frozen (ports, pins, pin order and outline of the 1.1 final DEF) and
-faults (13 of 13); antenna, rebuilt, levels and record had nothing to judge,
-and the own checks and their bad cases passed. Run R20, `make release` from a
-fresh clone of fb524bd, rebuilt the 1.0 layout to its hashes and the 1.1 and
-1.2 layouts byte for byte, and passed the own checks, the hand-off views of
-the grade and their check. Its sign-off command refused to run under the
-release bars, since the grade had no recorded figures then. R19 has recorded
-them since, but **the grade has not yet been signed off under `--release`**:
-that run takes about three and a half hours and did not fit in the time left
-([runs/r20_grade_release_attempt.rst](runs/r20_grade_release_attempt.rst)).
+The figures come from runs R19 and R21. Run R21 was `make release` from a
+fresh clone of commit 3456218, with an empty environment and an empty build
+folder: it signed the grade off under the release bars with **SIGNOFF PASS**,
+31 checks passed, among them frozen (ports, pins, pin order and outline of
+the 1.1 final DEF), faults (13 of 13) and record (18 of 18 figures within the
+bars of R19's record); antenna, rebuilt and levels had nothing to judge. In
+the same run the 1.0 layout rebuilt to its release hashes, the grade's layout
+came out byte for byte as R18's, and the own checks, the grade's hand-off
+views and their check passed, while every bad case failed as it must
+([runs/r21_grade_release.rst](runs/r21_grade_release.rst)). Its figures equal
+those of R19, `make grade-signoff` with `--record` on the layout of run R18,
+in every digit given. Later commits change only documents and run records.
 
 ## Targets and results
 
-The table gives the grade (R19's sign-off report, and the own checks of the
-same make run on the same database) beside release 1.1 (R16). Figures that
+The table gives the grade (R21's sign-off report under the release bars,
+equal to R19's, and the own checks of the same make run on the same database) beside release 1.1 (R16). Figures that
 rest on the typical-only SRAM views or on the assumed SRAM power are
 estimates.
 
-| Target | Limit | 1.2 grade at 909 ps (R19) | 1.1 at 1000 ps (R16) | Judged by |
+| Target | Limit | 1.2 grade at 909 ps (R21) | 1.1 at 1000 ps (R16) | Judged by |
 | --- | --- | --- | --- | --- |
 | Setup, func and shift at SS, TT and FF | met | func SS +36.1, TT +162.4, FF +230.0 ps; shift SS +468.1 ps; TNS 0 everywhere | func SS +29.0 ps, TNS 0 | sign-off slack, 42 of 42 |
 | Hold, func and shift at SS, TT and FF | met | SS +22.5, TT +15.6, FF +7.8 ps | FF +10.0 ps | sign-off slack |
@@ -64,7 +62,7 @@ estimates.
 | Antenna | no violation | not applicable: the kit's LEF has no antenna rules | the same | sign-off antenna |
 | Drop-in | ports, pins, pin order and outline of 1.1 | no change | (1.1 frozen against 1.0) | sign-off frozen |
 | Equivalence | layout netlist equal to the RTL | proved | proved | sign-off equiv, rtl |
-| Timing models against flat timing | no arc optimistic by more than 2 ps, at SS, TT and FF | at most +0.7 ps (R20's views) | at most +0.9 ps | views' check |
+| Timing models against flat timing | no arc optimistic by more than 2 ps, at SS, TT and FF | at most +0.7 ps (R21's views) | at most +0.9 ps | views' check |
 | Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | 2.00 | sign-off bench, goals |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100%; 30 of 30, 19 of 20 | sign-off coverage, mutants |
 | Planted faults | each caught | 13 of 13 | 13 of 13 | sign-off faults |
@@ -76,7 +74,7 @@ estimates.
 The grade's SRAM power is assumed at 1.1 GHz: each SRAM draws 0.6 mW idle
 plus 2.64 mW times its accesses per cycle on the workload, the 1.0 GHz figure
 scaled with the clock, and `make grade-sram-power-check` confirmed every SRAM
-at or above that basis after R19 (doc/plan.rst section 11.4). At a host whose
+at or above that basis after R19 and R21 (doc/plan.rst section 11.4). At a host whose
 read latency is fixed in time the grade gains less than 10%: 2.0 cycles per
 atomic hold up to 57 cycles (51.8 ns), and a 56 ns host gives about 2.16
 cycles per atomic (doc/plan.rst section 11.3).
@@ -91,6 +89,10 @@ Closed at 1.2:
   every target, with no RTL change and no path fixed by hand (R18).
 - The grade's whole sign-off (R19, SIGNOFF PASS) and its own checks with
   their bad cases planted in its own database.
+- The release of the grade: `make release` from a fresh clone of 3456218
+  ended in SIGNOFF PASS under `--release`, with the 1.0 rebuild matching its
+  hashes, the views' check passing and every bad case failing as it must
+  (R21).
 - Hand-off views of the grade with the 2 ps rule at SS, TT and FF, now with
   the functional bounds of the chain ports and `rst_n` as recovery and
   removal arcs beside its bound ([doc/integration.rst](doc/integration.rst),
@@ -101,10 +103,6 @@ Closed at 1.2:
 
 Open:
 
-- The release run of the grade under `--release`. R20 rebuilt and checked
-  everything from a fresh clone but its sign-off was refused for want of a
-  record, which R19 has since written. `make release` from a fresh clone of
-  a commit that holds R19's record is the next run.
 - The 1.0 and 1.1 sign-offs were not run whole again. In this work the 1.0
   layout rebuilt to its release hashes (three times), the 1.1 ECO DEF came
   out the same in the working tree and in R20, and a partial sign-off of 1.1
@@ -132,7 +130,7 @@ Open:
   reset unseen by the reset check, and the trunk is at least width with
   double spacing, as listed for 1.1 ([doc/release.rst](doc/release.rst)).
 - The sign-off command's port audit takes most of a whole run (164 minutes
-  in R19).
+  in R19, 189 in R21).
 
 ## Release 1.1
 
