@@ -756,7 +756,7 @@ with the items and bars of section 1, and ``make grade-views-check-bad``
 plants the bad copies in ``build/grade/views_check_bad``.
 
 The table gives the worst slack of the flow's SDC and of the delivered SDC in
-the check, from ``make grade-views`` on the grade's 7_fix database in run R20. Output
+the check, from ``make grade-views`` on the grade's 7_fix database in run R20 (run R21 wrote the same). Output
 paths lose 14.6 ps at SS, 11.9 ps at TT and 10.5 ps at FF (20.5, 16.7 and
 14.8 ps in the hold of ``host_*``) against the flow's reference pin, as
 section 7 explains. The bounded chain outputs lose nothing in ``func``,
@@ -833,7 +833,7 @@ path.
 -------------------------------
 
 The tables give the comparison of section 8 for the grade, from
-``make grade-views`` on the grade's 7_fix database in run R20. Rows marked ``func`` are
+``make grade-views`` on the grade's 7_fix database in run R20 (run R21 wrote the same). Rows marked ``func`` are
 the chain ports' bounds, and rows marked ``clocked`` are the reading in which
 ``rst_n`` is timed as a clocked input. The table gives the comparison at SS.
 
