@@ -117,6 +117,11 @@ The weaknesses of 1.1 (section 5.4) stand for the grade too, except that the
 ECO's loss of setup slack is gone and the worst slew is 0.228 of 0.32 ns. The
 grade adds these.
 
+- ``make signoff`` was run as its parts in run R22, beside the release run:
+  1.0 ended in SIGNOFF PASS, and 1.1 had passed 22 checks when the session
+  had to land, with drc, mutants, the port audit, faults, goals and record
+  still running. Its last whole sign-off is run R17, on the same database
+  and configuration.
 - The SRAM power basis at 1.1 GHz is the 1.0 GHz figure scaled with the
   clock, and its access rates come from the workload run of the 1.0 RTL,
   which the 1.1 change does not alter.

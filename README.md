@@ -93,6 +93,7 @@ Closed at 1.2:
   ended in SIGNOFF PASS under `--release`, with the 1.0 rebuild matching its
   hashes, the views' check passing and every bad case failing as it must
   (R21).
+- The 1.0 sign-off from the same tree: SIGNOFF PASS with its record (R22).
 - Hand-off views of the grade with the 2 ps rule at SS, TT and FF, now with
   the functional bounds of the chain ports and `rst_n` as recovery and
   removal arcs beside its bound ([doc/integration.rst](doc/integration.rst),
@@ -103,14 +104,14 @@ Closed at 1.2:
 
 Open:
 
-- The 1.0 and 1.1 sign-offs were not run whole again. In this work the 1.0
-  layout rebuilt to its release hashes (three times), the 1.1 ECO DEF came
-  out the same in the working tree and in R20, and a partial sign-off of 1.1
-  (lock, design, bench, equiv, frozen, slack, electrical) passed with the
-  slacks of R15. `make views views-check-bad` on the 1.1 database passed
-  with the changed view scripts (at most +0.9 ps of optimism, as in R16),
-  and its five bad copies failed. The goals check of that partial run reported no die area,
-  because the check that measures it was left out.
+- The whole sign-off of 1.1 from this tree. In run R22, beside R21, `make
+  signoff-1.0` ended in SIGNOFF PASS (30 passed, record 18 of 18, the slacks
+  of R12 and R15), while `make eco-signoff` had passed 22 checks of the
+  command (among them frozen, equiv, slack and bench) and the own checks when
+  the session had to land; drc, mutants, the port audit, faults, goals and
+  record were still running. The configuration and database of 1.1 are
+  unchanged since run R17, its last SIGNOFF PASS under `--release`
+  ([runs/r22_signoff_1_0_1_1.rst](runs/r22_signoff_1_0_1_1.rst)).
 - Mutant survivor 105 (an append held one cycle) changes only a delay that
   the interface leaves unbounded ([tb/README.rst](tb/README.rst)).
 - The fake RAMs have typical-only timing views and no layout. Paths through
