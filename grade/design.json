@@ -1,19 +1,19 @@
 {
   "top": "amo_proxy",
   "files": [
-    "build/eco/src/rtl/amo_pkg.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/mem_64x256.sv",
-    "build/eco/src/rtl/mem_256x64.sv",
-    "build/eco/src/rtl/mem_256x32.sv",
-    "build/eco/src/rtl/amo_alu.sv",
-    "build/eco/src/rtl/amo_config.sv",
-    "build/eco/src/rtl/amo_conflict.sv",
-    "build/eco/src/rtl/amo_issue.sv",
-    "build/eco/src/rtl/amo_ingress.sv",
-    "build/eco/src/rtl/amo_completion.sv",
-    "build/eco/src/rtl/amo_proxy.sv"
+    "build/grade/src/rtl/amo_pkg.sv",
+    "build/grade/src/rtl/clock_gate.sv",
+    "build/grade/src/rtl/reset_sync.sv",
+    "build/grade/src/rtl/mem_64x256.sv",
+    "build/grade/src/rtl/mem_256x64.sv",
+    "build/grade/src/rtl/mem_256x32.sv",
+    "build/grade/src/rtl/amo_alu.sv",
+    "build/grade/src/rtl/amo_config.sv",
+    "build/grade/src/rtl/amo_conflict.sv",
+    "build/grade/src/rtl/amo_issue.sv",
+    "build/grade/src/rtl/amo_ingress.sv",
+    "build/grade/src/rtl/amo_completion.sv",
+    "build/grade/src/rtl/amo_proxy.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,8 +31,8 @@
   "bench": {
     "top": "amo_proxy_tb",
     "files": [
-      "build/eco/src/tb/amo_ref.sv",
-      "build/eco/src/tb/amo_proxy_tb.sv"
+      "build/grade/src/tb/amo_ref.sv",
+      "build/grade/src/tb/amo_proxy_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/amo_ref.sv",
+  "model": "build/grade/src/tb/amo_ref.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",

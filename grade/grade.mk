@@ -7,16 +7,18 @@ GRADE_NAME := $(TOP)_1100
 GRADE_SDC  := sdc/$(GRADE_NAME)_func.sdc
 GRADE_PINS := grade/pins.csv
 GRADE_PNR  := $(GRADE)/pnr
+GRADE_SRC  := $(GRADE)/src
 
 # The grade's last database: the fix stage on the routed, filled layout.
 GRADE_STAGE ?= 7_fix
 
-# The grade is the 1.1 sources at 909 ps. Every stage and check of the main
-# Makefile runs again with these settings, into the grade's own folders.
-GRADE_VARS = SOURCES=$(ECO_SRC) FUNC_SDC=$(GRADE_SDC) FLOORPLAN_PINS=$(GRADE_PINS) \
+# The grade is its own copy of the sources at 909 ps. Every stage and check
+# of the main Makefile runs again with these settings, into the grade's own
+# folders.
+GRADE_VARS = SOURCES=$(GRADE_SRC) FUNC_SDC=$(GRADE_SDC) FLOORPLAN_PINS=$(GRADE_PINS) \
              SYN=$(GRADE)/synth PNR=$(GRADE_PNR) STAMPS=$(GRADE)/stamps \
              EQUIVALENCE=$(GRADE)/eqcheck CHECKS=$(GRADE)/checks \
-             RESET_RTL=$(abspath $(ECO))/rtl.f RESET_SOURCES=$(ECO_SRC) \
+             RESET_RTL=$(abspath $(GRADE))/rtl.f RESET_SOURCES=$(GRADE_SRC) \
              CHECK_NETLIST=$(GRADE_PNR)/$(GRADE_STAGE).v \
              CLOCK_STAGE=$(GRADE_STAGE) SHARES_STAGE=$(GRADE_STAGE) \
              SRAM_FULL_RATE_MW=$(GRADE_SRAM_FULL_RATE_MW) \
@@ -36,12 +38,57 @@ GRADE_TARGETS := synth floorplan place cts route final fix equivalence early \
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-sim grade-picture pin-table pin-table-check grade-signoff
 
-$(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(ECO_SRC)/rtl/rtl.f $(ECO)/rtl.f
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_SRC)/rtl/rtl.f $(GRADE)/rtl.f
 	$(MAKE) $* $(GRADE_VARS)
 
-# The bench of the grade is the 1.1 copy's, run at the grade's period.
-grade-sim: $(ECO_SRC)/rtl/rtl.f
-	$(call SIMULATE_BENCH_AT,$(ECO_SRC),$(GRADE)/bench,+period_ns=0.909)
+# The bench of the grade is its copy's, run at the grade's period.
+grade-sim: $(GRADE_SRC)/rtl/rtl.f
+	$(call SIMULATE_BENCH_AT,$(GRADE_SRC),$(GRADE)/bench,+period_ns=0.909)
+
+# -----------------------------------------------------------------------------
+# Sources of the grade
+# -----------------------------------------------------------------------------
+
+# The grade's copy is the 1.1 copy with the grade's own patches: the RTL of
+# the completion builder that keeps a host write off the completion's
+# bookkeeping, and the bench case of a long stream of read responses. The
+# faults of 1.1 are copied to name the grade's files, and the two that the
+# patch rewrites are made again from grade/faults/.
+GRADE_PATCHES := grade/rtl.patch grade/tb.patch
+GRADE_FAULTS  := $(GRADE)/faults
+GRADE_REMADE  := $(wildcard grade/faults/*.patch)
+
+.PHONY: grade-sources
+
+grade-sources: $(GRADE_SRC)/rtl/rtl.f
+
+$(STAMPS)/grade_sources.sum: $(ECO_SRC)/rtl/rtl.f FORCE
+	@scripts/stamp $@ $(ECO_SRC)/rtl/rtl.f $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(wildcard $(ECO_SRC)/tb/*) \
+	  $(GRADE_PATCHES) $(wildcard eco/faults/*.patch) $(wildcard $(ECO)/faults/*.patch) $(GRADE_REMADE)
+
+$(GRADE_SRC)/rtl/rtl.f: $(STAMPS)/grade_sources.sum
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/. $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	rm -rf $(GRADE_FAULTS)
+	mkdir -p $(GRADE_FAULTS)
+	for fault in eco/faults/*.patch $(ECO)/faults/*.patch; do \
+	  sed 's#$(ECO_SRC)/#$(GRADE_SRC)/#' $$fault > $(GRADE_FAULTS)/$$(basename $$fault); \
+	done
+	for fault in $(GRADE_REMADE); do \
+	  sed -e 's#^\(---\|+++\) \([ab]\)/rtl/#\1 \2/$(GRADE_SRC)/rtl/#' $$fault \
+	    > $(GRADE_FAULTS)/$$(basename $$fault); \
+	done
+	for fault in $(GRADE_FAULTS)/*.patch; do \
+	  patch -d $(GRADE_SRC) -p4 --dry-run -s < $$fault > /dev/null \
+	    || { echo "grade-sources: $$fault does not apply"; exit 1; }; \
+	done
+
+$(GRADE)/rtl.f: $(GRADE_SRC)/rtl/rtl.f
+	sed 's#^#$(abspath $(GRADE_SRC))/#' $< > $@
 
 # -----------------------------------------------------------------------------
 # Released outline and pins

@@ -10,8 +10,8 @@ patience = 5
 build = "build"
 stage = "7_fix"                         # -D stage=6_final times the layout before its fix stage
 
-# The design is the 1.1 copy of the sources at 909 ps, synthesized and laid
-# out afresh in the grade's own folder.
+# The design is the grade's copy of the sources at 909 ps, synthesized and
+# laid out afresh in the grade's own folder.
 [files]
 synth = "$build/grade/synth/amo_proxy.v"
 def   = "$build/grade/pnr/$stage.def"
@@ -99,60 +99,62 @@ reason = "the 1.1 GHz grade is a drop-in implementation of release 1.1"
 # -----------------------------------------------------------------------------
 
 [[fault]]
-patch = "eco/faults/row3_given_ur.patch"
+patch = "$build/grade/faults/row3_given_ur.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/row4_given_ca.patch"
+patch = "$build/grade/faults/row4_given_ca.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/overlap_deny_wins.patch"
+patch = "$build/grade/faults/overlap_deny_wins.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/disabled_window_covers.patch"
+patch = "$build/grade/faults/disabled_window_covers.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/row3_before_row1.patch"
+patch = "$build/grade/faults/row3_before_row1.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
 # Faults: hazards of the 1.0 design review, in the patched copy
 # -----------------------------------------------------------------------------
 
-# make eco-sources writes these from tests/faults/, naming the copy's files,
-# which the grade's design and bench read.
+# make grade-sources writes these and the five above from the 1.1 copy's
+# faults, naming the grade's files, which its design and bench read. The
+# patches of findings 16 and 17 are made again from grade/faults/, since the
+# grade's completion builder differs from 1.1's there.
 
 [[fault]]
-patch = "$build/eco/faults/conflict_back_to_back.patch"
+patch = "$build/grade/faults/conflict_back_to_back.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/link_forward_missing.patch"
+patch = "$build/grade/faults/link_forward_missing.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/release_pair_lost.patch"
+patch = "$build/grade/faults/release_pair_lost.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/save_dropped_on_read.patch"
+patch = "$build/grade/faults/save_dropped_on_read.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/saved_overtaken.patch"
+patch = "$build/grade/faults/saved_overtaken.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/count_unreserved.patch"
+patch = "$build/grade/faults/count_unreserved.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/error_keeps_slot.patch"
+patch = "$build/grade/faults/error_keeps_slot.patch"
 fails = "bench"
 
 [[fault]]
-patch = "$build/eco/faults/credit_in_reset.patch"
+patch = "$build/grade/faults/credit_in_reset.patch"
 fails = "bench"
