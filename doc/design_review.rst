@@ -47,7 +47,7 @@ The first review of the plan found the twelve faults below.
      - high
      - ``cpl_credit`` is counted from the first cycle after the synchronized
        reset releases, the sweep included. The fabric may pulse it from the
-       third cycle after ``rst_n`` rises.
+       fourth rising edge after ``rst_n`` rises.
      - ``+test=reset``
    * - 3
      - A reset of the block alone with 32 reads outstanding left lines locked

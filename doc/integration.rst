@@ -242,18 +242,20 @@ Port                                  In reset and after it
 ``req_credit``                        low from the first rising edge with ``rst_n``
                                       low, through release and the 256-cycle
                                       initialization sweep, then 64 pulses in
-                                      consecutive cycles
+                                      consecutive cycles, the first at the 261st
+                                      rising edge after ``rst_n`` rises
 ``req_valid``, ``req_data``           no flit may be sent, since the fabric holds no
                                       credit after reset, until the cycle after the
                                       first ``req_credit`` pulse
 ``cpl_valid``                         low until release
 ``cpl_data``                          not defined while ``cpl_valid`` is low
 ``cpl_credit``                        counted from the first cycle after release, the
-                                      sweep included, so the fabric may pulse it from
-                                      the third rising edge after ``rst_n`` rises
+                                      sweep included, and the fabric may pulse it from
+                                      the fourth rising edge after ``rst_n`` rises
 ``host_rd_valid``, ``host_wr_valid``  low until release
-``host_rsp_ready``                    low in reset and in the sweep, high in every
-                                      other cycle
+``host_rsp_ready``                    low in reset and in the sweep, high from the
+                                      261st rising edge after ``rst_n`` rises until
+                                      the next reset
 ``host_rd_*``, ``host_wr_*`` data     not defined while the valid is low
 ``host_rsp_*``, ``host_rd_ready``,    ignored until release, while the host port
 ``host_wr_ready``                     controller drops its pending responses

@@ -160,8 +160,9 @@ locked sequences in flight. It lies in 24 to 48, and the block is built with
 ---------------------
 
 A flit is transferred in every cycle in which ``req_valid`` is high. Every
-packet is two flits, a header and a payload. The first flit after reset is a
-header, and headers and payloads then alternate. The payload may follow its
+packet is two flits, a header and a payload. A packet arrives with its header
+flit. The first flit after reset is a header, and headers and payloads then
+alternate. The payload may follow its
 header in any later cycle, and the fabric normally sends the two back to
 back.
 
@@ -213,7 +214,8 @@ are not window-checked.
 ----------------
 
 The payload's layout depends on the kind. An operand of N bytes occupies the
-low 8N bits of its field, and the other bits are ignored.
+low 8N bits of its field, and the other bits are ignored. Operand byte i lies
+in bits 8i+7:8i of its field.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +233,10 @@ low 8N bits of its field, and the other bits are ignored.
      - compare value
      - swap value
    * - ConfigRead
-     - register address in bits 15:0
+     - register address in bits 15:0, other bits ignored
      - ignored
    * - ConfigWrite
-     - register address in bits 15:0, data in bits 127:64
+     - register address in bits 15:0, data in bits 127:64, other bits ignored
      - ignored
 
 3. Completion link
@@ -245,7 +247,7 @@ packets included. A completion is sent in a cycle with ``cpl_valid`` high and
 only against a completion credit. The block's credit count is zero after
 reset, and it counts every ``cpl_credit`` pulse from the first cycle after its
 synchronized reset has released, the sweep included. The fabric may pulse
-``cpl_credit`` from the third rising edge after ``rst_n`` rises, and grants at
+``cpl_credit`` from the fourth rising edge after ``rst_n`` rises, and grants at
 most 255 credits beyond the completions that it has received.
 
 .. list-table::
@@ -278,7 +280,9 @@ An atomic completes with CA when its read response reports an error (section
 4.2) or when windows hold its address but none permits its kind (section 4.1,
 row 3). Both are counted in bits 31:16 of ``COUNT``, as UR is (section 6).
 
-Completions may leave in any order. The requester and tag identify them.
+Completions may leave in any order. The requester and tag identify them. No
+latency bound is given for completions. A completion can wait while host read
+responses arrive in consecutive cycles.
 
 4. Atomic operations
 ====================
@@ -356,7 +360,9 @@ completed with UR.
 -------------
 
 The line address is address bits 47:6 and the offset is address bits 5:0. The
-operand occupies bytes offset to offset + N - 1 of the line. For each decoded
+operand occupies bytes offset to offset + N - 1 of the line. Operand byte i is
+line byte offset + i. Operands, new values and original values are
+little-endian. For each decoded
 atomic the block issues one locked read of the line on the host read channel,
 takes the read response with the same tag, computes the new value and issues
 one write of the line. The write carries the line as read, with the new value
@@ -392,6 +398,8 @@ line.
 ------------------
 
 Each host channel transfers in a cycle in which valid and ready are both high.
+Once high, ``host_rd_valid`` and ``host_wr_valid`` stay high, with their
+address, tag, data and enables unchanged, until the transfer or a reset.
 ``host_rd_tag`` is the lock slot, from 0 to ``LOCKS`` - 1, and the host answers
 every read with exactly one response carrying that tag. ``host_rsp_tag`` is
 always the tag of a read that is outstanding. Responses may come in
@@ -399,18 +407,22 @@ any order and after any latency. A slot has at most one read outstanding, and
 the host holds the line locked for this port from the read until the write
 to the same line is accepted. The block never issues a read to a line that it
 holds locked, and it issues a write only for a line that it holds locked.
-``host_rsp_ready`` is high in every cycle outside reset and the sweep.
+``host_rsp_ready`` is high from the 261st rising edge after ``rst_n`` rises
+until the next reset.
 
 Without contention, a write leaves the block at most 7 cycles after the read
 response that it depends on was accepted. Contention means ``host_wr_ready``
-low or completion back-pressure earlier in the same cycle window.
+low, or the block holding no completion credit, in any cycle from the read
+response until the write, or a write still waiting from such a cycle.
 
 4.4 Throughput
 --------------
 
 With distinct lines and the ports never stalling, the block sustains one
 atomic every two cycles at a host read latency of up to 56 cycles. Atomics to
-one line serialize at one per host round trip.
+one line serialize at one per host round trip, without contention one read
+every L + 7 cycles, where L is the host read latency. Configuration packets
+can take longer than two cycles each, and no rate is given for them.
 
 5. Where requests meet
 ======================
@@ -503,7 +515,8 @@ ignored on write and read as zero.
 
 A lowered ``LOCK_LIMIT`` takes no slot away: slots in use above the limit are
 released as usual, and no new allocation happens while the slots in use reach
-the limit. Every packet that is not a configuration packet is counted in
+the limit. A waiter takes over its line's slot at the release whatever the
+limit, which holds back only an atomic to a line that holds no slot. Every packet that is not a configuration packet is counted in
 ``COUNT`` of its requester, a reserved kind included. An atomic refused at
 decoding is counted in bits 31:16, with CA under row 3 of section 4.1 as with
 UR. Configuration packets make no counter update. A completion is counted once
@@ -522,9 +535,12 @@ completion, lines can stay locked at the host, and credits go out of step.
 synchronizer. From the first rising edge at which ``rst_n`` is low, and until
 the block has released, ``req_credit``, ``cpl_valid``, ``host_rd_valid``,
 ``host_wr_valid`` and ``host_rsp_ready`` are low, so no transfer completes.
-After release the block runs a 256-cycle initialization sweep, which builds
-its free list and clears the counters, and then returns its 64 request
-credits. Completion credits are counted from the first cycle after release.
+The synchronizer releases the block at the second rising edge after
+``rst_n`` rises. After release the block runs a 256-cycle initialization
+sweep, which builds its free list and clears the counters, and then returns
+its 64 request credits. ``host_rsp_ready`` rises, and the 64 request credits
+begin, at the 261st rising edge after ``rst_n`` rises. Completion credits are
+counted from the first cycle after release.
 The registers take their reset values.
 
 The first request may be sent in the cycle after the first ``req_credit``

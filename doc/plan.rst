@@ -56,7 +56,8 @@ compared by tracker ID on each read.
 -------------------
 
 The read-data-to-write latency w is planned at 5 cycles and must not exceed 6
-without completion back-pressure or ``host_wr_ready`` low. The specification
+without contention, as *amo_proxy: Interface and Register Specification*,
+section 4.3, defines it. The specification
 allows 7, but the slot budget of section 3 has one cycle of slack. The depth
 is fixed in the RTL rather than left to retiming (*Synthesis-Stage
 Optimization: Timing Optimization Strategies in Logic Synthesis*, section
@@ -164,8 +165,10 @@ slots are in use, so the full rate needs a + L + w + r ≤ 2 × ``LOCKS``. At
 w of 7, which the latency limit alone would allow, holds a slot
 1 + 56 + 7 + 1 = 65 cycles and gives 65 / 32 = 2.03 cycles per atomic.
 
-Atomics to one line serialize at L + w plus the wake, about
-56 + 5 + 1 = 62 cycles at L = 56. ``LOCKS`` = 24 would hold the full rate
+Atomics to one line serialize at L + w plus the release and wake. The write
+leaves 5 cycles after the response and the next read 2 cycles after the
+write's acceptance, the r = 2 of a release through the pending bit, so the
+interval is L + 5 + 2 = 63 cycles at L = 56. ``LOCKS`` = 24 would hold the full rate
 only up to L = 48 − 7 = 41, so the trial synthesis sets ``LOCKS`` within 32
 to 48. If the cell count at 32 is already above 50,000, ``LOCKS`` stays 32
 and the planned size is corrected. The trial synthesis counted 57,183 cells
