@@ -444,3 +444,78 @@ the plan sets the aim with the grade included. The 1.1 ECO left
 ``window_cover`` at +29.0 ps (run R15), so that path may need about 62 ps
 rather than 40 ps at 909 ps, and the plan names it among the paths near the
 limit.
+
+6. Review of the grade's completion builder
+===========================================
+
+In releases 1.0, 1.1 and 1.2 a host write could leave far later than 7
+cycles after its read response while read responses arrived in consecutive
+cycles, with ``host_wr_ready`` high and completion credits held. Once any
+completion was saved, every later result went through the two save
+registers. With both waiting for the write buffer of one operand bank,
+which the response path read in the same cycle, the ALU input was held and
+the response behind it was deferred to RDL, which is read back only in a
+cycle without a new response. The grade's completion builder (*amo_proxy:
+Block Implementation Plan*, section 11.6) was written against that case and
+then reviewed in the same way as the plans before it, by a reviewer who had
+no part in it, against the plan, the interface specification and the patch.
+The table gives the case that started the change and the review's findings,
+numbered CB-1 to CB-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - The host holds every read while 300 atomics arrive on 16 lines, then
+       answers each read 1 to 3 cycles after it was issued, with
+       ``host_wr_ready`` high and at least 254 completion credits held.
+       Eight rounds give 2,400 writes. On the 1.1 RTL at ``LOCKS`` = 32 the
+       write of one atomic left 151 cycles after its response.
+     - high
+     - Counter-queue entries are reserved at allocation, owed tracker
+       returns wait in a bit vector, and a result goes straight to the FIFO
+       when nothing is saved or both save registers are taken. The ALU then
+       waits only while the FIFO is full.
+     - ``+test=response_stream``, played at the end of ``+test=hotline``
+       (fails on the 1.1 RTL, passes on the grade's)
+   * - CB-2
+     - The FIFO is full with 13 completions saved. Credits return one every
+       third cycle while 1,000 refused atomics arrive. The place that each
+       credit opens counts as free in the cycle of its pop, so a refusal
+       takes it in that cycle, and the oldest saved completion never finds
+       the two free places that its read-back needs. It is overtaken by
+       1,129 completions against the bench's limit of 448.
+     - medium
+     - While a saved completion waits, refusals and configuration
+       completions leave the last two FIFO places to it.
+     - the case at the end of ``+test=credit_trickle`` (fails without the
+       rule, passes with it)
+   * - CB-3
+     - The counter queue never fills in any run. It peaked at 127 of its
+       256 entries in a directed flood of the review and at 126 in the
+       twelve runs (run R23), so a copy with the queue's room held high
+       passes every run.
+     - low
+     - None in the RTL, since the reservation makes an overflow impossible
+       by construction. The assertions that no allocation passes a full
+       queue and that the queue never overflows stand in, and the case is
+       listed as a weakness.
+     - RTL assertions in ``amo_completion``; listed in the release notes
+   * - CB-4
+     - After a stretch without credits has filled the FIFO, a push can hold
+       back the pop from the same bank in a cycle with credits held. A
+       result that meets both save registers taken in that cycle holds the
+       ALU, and the response behind it can wait in RDL for a cycle without
+       a new response.
+     - low
+     - None. No run reaches it: in the twelve runs at 909 ps the ALU waited
+       in 32 cycles, all in the backpressure run and all with no credit
+       held (run R23).
+     - the RTL assertion that the ALU waits only while the FIFO is full;
+       listed in the release notes

@@ -529,11 +529,12 @@ targets of section 4, the limits on hold buffers, SLVT cells and IR drop, and
 the routing layers are unchanged. The bench must still show 2.0 cycles per
 atomic to distinct lines at a host read latency of 56 cycles.
 
-The logic is that of release 1.1 at ``LOCKS`` = 32, read from the 1.1 copy of
-the sources (``build/eco/src``, the 1.0 RTL with the ECO's RTL patch). The
-bench is the 1.1 bench, which make writes from the locked 1.0 bench files and
-the ECO's bench patch, and its twelve runs are run at 909 ps. The items that
-change are listed below.
+The logic is that of release 1.1 at ``LOCKS`` = 32 with the completion
+builder of section 11.6, read from the grade's copy of the sources
+(``build/grade/src``, the 1.1 copy with ``grade/rtl.patch``). The bench is the
+1.1 bench, which make writes from the locked 1.0 bench files and the ECO's
+bench patch, with the case of section 11.6 added by ``grade/tb.patch``. Its
+twelve runs are run at 909 ps. The items that change are listed below.
 
 ===================================  =======================  ========================
 Item                                 Releases 1.0 and 1.1     Grade
@@ -543,6 +544,7 @@ Inside budgets, setup                section 6                91 ps less, sectio
 Bounds on ``rst_n`` and chain ports  500 ps                   450 ps
 SRAM power at full rate, above idle  2.4 mW                   2.64 mW
 Pins and outline                     placed by the floorplan  ``grade/pins.csv``
+Completion builder                   section 1.4              section 11.6
 ===================================  =======================  ========================
 
 The outside port delays stay in absolute time (500 ps on the links, 400 ps on
@@ -600,8 +602,8 @@ allocation.
 11.3 Throughput
 ---------------
 
-The grade has the RTL of 1.1, so its throughput and latencies are the same
-in cycles. At L = 56 cycles it gives 2.0 cycles per atomic to distinct lines
+The grade has the pipeline of 1.1, so its throughput and latencies are the
+same in cycles. At L = 56 cycles it gives 2.0 cycles per atomic to distinct lines
 with ``LOCKS`` = 32. A release through a slot's pending bit holds the slot
 1 + 56 + 5 + 2 = 64 cycles, which is 2 × ``LOCKS`` with no cycle in hand, as
 section 3 derives.
@@ -624,19 +626,17 @@ Atomics per second              0.50 G        0.51 G
 ==============================  ============  ============
 
 Such a host gains about 2%. A derivative with more lock slots for slower
-hosts is a separate design, and the grade keeps ``LOCKS`` = 32 and the 1.1
-RTL.
+hosts is a separate design, and the grade keeps ``LOCKS`` = 32.
 
 11.4 RTL, thresholds and power
 ------------------------------
 
-No RTL change is made for the grade. If a report shows a path that
-synthesis, placement, sizing and threshold choice cannot close, the change
-is a patch that applies to a separate copy made from the 1.1 copy, never to
+The grade's one RTL change is the completion builder of section 11.6. It is
+a patch that applies to a copy of its own made from the 1.1 copy, never to
 the 1.1 copy or to ``rtl/``, so that the equivalence and rebuild of 1.1 are
-untouched. The planted faults are then made again for that copy. Such a
-change keeps the conflict check in one cycle with allocation and must not add
-a cycle anywhere from allocation to the write. The slot budget above has no
+untouched, and the planted faults are made again for that copy. A change of
+the grade's RTL keeps the conflict check in one cycle with allocation and
+must not add a cycle anywhere from allocation to the write. The slot budget above has no
 cycle to spare, and one more cycle would hold a slot 65 cycles and give
 65 / 32 = 2.03 cycles per atomic. A path in that pipeline is fixed within its
 cycles. The change is reviewed before it is made, and the workload and
@@ -675,8 +675,13 @@ File or folder                     Content
 =================================  ==============================================
 ``sdc/amo_proxy_1100_func.sdc``    functional mode at 909 ps
 ``sdc/amo_proxy_shift.sdc``        shift mode, the file of 1.0 and 1.1
-``grade/design.json``              the 1.1 copy of the sources and bench, with
-                                   the clock at 0.909 ns
+``grade/design.json``              the grade's copy of the sources and bench,
+                                   with the clock at 0.909 ns
+``grade/rtl.patch``                the completion builder of section 11.6, on
+                                   the 1.1 copy
+``grade/tb.patch``                 the response stream case, on the 1.1 bench
+``grade/faults/``                  findings 16 and 17 made again for the
+                                   grade's copy
 ``grade/pins.csv``                 die and pin shapes of the 1.1 final DEF
 ``grade/grade.mk``                 the ``grade-*`` targets and the pin table
 ``signoff/amo_proxy_1100.toml``    sign-off configuration, with the locked
@@ -696,7 +701,9 @@ DEF. In sign-off, the frozen check against the same DEF keeps the ports,
 pins, pin order and outline.
 
 The sign-off configuration plants the thirteen faults of 1.1 again, in the
-copy that the bench of the grade reads. The project's checks run on the
+copy that the bench of the grade reads. ``make grade-sources`` writes them
+from the faults of 1.1, with the two that the completion builder changes
+taken from ``grade/faults/``. The project's checks run on the
 grade's database, with ``make grade-checks`` (scan flush, reset check, clock
 report and shares), ``make grade-check-floorplan`` and
 ``make grade-sram-power-check``. Their bad cases are planted in the same
@@ -704,3 +711,60 @@ database (``make grade-checks-bad``, ``grade-check-floorplan-bad`` and
 ``grade-sram-power-bad``), so each check is seen to fail there.
 ``make signoff`` signs off 1.0, 1.1 and the grade, and CI keeps its aim of
 20 minutes with the grade included.
+
+11.6 Completion builder of the grade
+------------------------------------
+
+In the grade a host write never waits on the bookkeeping of its completion.
+The ALU waits on a result only while the completion FIFO has no free entry.
+The FIFO pops one entry a cycle while the block holds a credit, and at most
+one entry a cycle is reserved on average, so it fills only in a stretch of
+cycles without a completion credit. With ``host_wr_ready`` high and the FIFO
+not full, every write leaves 5 cycles after its read response, whatever the
+completion builder is doing. The rules are listed below.
+
+- A counter-queue entry is reserved when an atomic is allocated, and a
+  refusal or a configuration access with a counter operation reserves one at
+  the completion stage, as in 1.1. The queue has 256 entries, one for each
+  tracker ID, and allocation waits while all are reserved. A result
+  therefore never waits for the counters, which finish one update every two
+  cycles while responses can come in every cycle.
+- A tracker ID whose return finds the return queue of ``amo_ingress`` full is
+  marked in a 256-bit owed vector and returned in a later cycle with room.
+  The completion stage never waits for the return queue.
+- A result goes straight to the completion FIFO when nothing is saved ahead
+  of it, and also when both save registers are taken, instead of holding the
+  ALU. Otherwise it is saved as in section 1.4, and saved completions still
+  leave in the order they were saved.
+- A saved completion is read back only in a cycle with the ALU input
+  register empty, so that no result meets it at the completion stage, and
+  only with FIFO room for it and a result in the same cycle. While one
+  waits, refusals and configuration completions leave the last two FIFO
+  places to it, so a stream of them cannot take every place that a credit
+  opens.
+
+An entry popped from the FIFO in a cycle counts as free in that cycle. One
+case is left. Once a stretch without credits has filled the FIFO, a cycle in
+which a push holds back the pop from the same bank leaves no free entry, and
+a result that meets both save registers taken then holds the ALU for that
+cycle. The response behind it is deferred to RDL and can wait for a cycle
+without a new response, as in 1.1. No bench case aims at it. In the twelve
+runs at 909 ps the ALU waited in 32 cycles, all in the backpressure run and
+all with no credit held (run R23).
+The counter queue costs 256 entries of 11 bits (2,816 flops) against 36 in 1.1,
+and with the owed vector it accounts for most of the 11,600 cells that the
+grade's netlist has above 1.1's (run R23).
+
+The credit_trickle run ends with that case: the FIFO is filled with
+completions saved behind it, and 1000 refusals arrive while a credit returns
+every third cycle.
+
+The bench case ``response_stream`` holds every write to the limit of 7
+cycles while read responses come in nearly every cycle. In eight rounds the
+host holds every read while 300 atomics arrive at the link rate on 16 lines,
+and then answers each read 1 to 3 cycles after it was issued. The case runs
+at the end of the hotline run and fails if any of its 2,400 writes counts as
+contended. RTL assertions check that the ALU waits only with the FIFO full,
+that a served entry never meets a result at the stage, and that no
+allocation passes a full counter queue.
+
