@@ -751,13 +751,16 @@ cycle. The response behind it is deferred to RDL and can wait for a cycle
 without a new response, as in 1.1. No bench case aims at it. In the twelve
 runs at 909 ps the ALU waited in 32 cycles, all in the backpressure run and
 all with no credit held (run R23).
-The counter queue costs 256 entries of 11 bits (2,816 flops) against 36 in 1.1,
-and with the owed vector it accounts for most of the 11,600 cells that the
-grade's netlist has above 1.1's (run R23).
 
-The credit_trickle run ends with that case: the FIFO is filled with
-completions saved behind it, and 1000 refusals arrive while a credit returns
-every third cycle.
+The counter queue costs 256 entries of 11 bits (2,816 flops) against 36 in 1.1,
+and with the owed vector it accounts for most of the 11,052 cells that the
+grade's netlist has above that of release 1.2 (runs R18 and R23). In the
+released outline that is 62.00% utilization, over the bound of 60% that the
+project's shares check sets, which is listed as open.
+
+The credit_trickle run ends with saved completions against refusals: the
+FIFO is filled with completions saved behind it, and 1000 refusals arrive
+while a credit returns every third cycle.
 
 The bench case ``response_stream`` holds every write to the limit of 7
 cycles while read responses come in nearly every cycle. In eight rounds the
