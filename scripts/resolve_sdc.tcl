@@ -107,34 +107,6 @@ set mean ""
 if {[info commands mean_clock_arrival] ne ""} {
   set mean [mean_clock_arrival clk]
 }
-
-# The timer credits the clock reconvergence pessimism between a reference
-# pin and the register at the other end of a port path, which a literal
-# delay cannot carry. Each port's credit, its worst slack with the credit
-# less its worst slack without, is folded into its literal delay.
-proc port_slacks {} {
-  set slacks {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
-  }
-  return $slacks
-}
-
-set credited [port_slacks]
-sta::set_crpr_enabled 0
-set uncredited [port_slacks]
-sta::set_crpr_enabled 1
-set credits {}
-dict for {name pair} $credited {
-  foreach side {max min} with [dict get $credited $name] without [dict get $uncredited $name] {
-    set credit 0.0
-    if {[string is double -strict $with] && [string is double -strict $without]
-        && abs($with) < 1e6 && abs($without) < 1e6} {
-      set credit [expr {$with - $without}]
-    }
-    dict set credits $side $name $credit
-  }
-}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -293,7 +265,7 @@ proc reference_arrival {pin edge} {
 # the early one to -min, outputs subtract the early one from -max and the
 # late one from -min, as the timer applies the reference pin.
 proc port_delay_lines {command arguments} {
-  global references credits
+  global references
   set flags {}
   set reference ""
   set edge rise
@@ -335,32 +307,20 @@ proc port_delay_lines {command arguments} {
 
   set lines {}
   foreach side $sides {
-    if {$reference eq ""} {
-      lappend lines "$command [join $flags { }] -$side $delay [argument_text $ports]"
-      continue
+    set value $delay
+    if {$reference ne ""} {
+      lassign [reference_arrival $reference $edge] early late
+      dict set references $reference [list $early $late]
+      if {$command eq "set_input_delay"} {
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        set value [expr {$delay + $arrival}]
+      } else {
+        set arrival [expr {$side eq "max" ? $early : $late}]
+        set value [expr {$delay - $arrival}]
+      }
+      set value [format %.3f $value]
     }
-    lassign [reference_arrival $reference $edge] early late
-    dict set references $reference [list $early $late]
-    if {$command eq "set_input_delay"} {
-      set arrival [expr {$side eq "max" ? $late : $early}]
-      set value [expr {$delay + $arrival}]
-    } else {
-      set arrival [expr {$side eq "max" ? $early : $late}]
-      set value [expr {$delay - $arrival}]
-    }
-
-    # ports of one credit share a line; a credit raises the slack, so it
-    # lowers a -max delay and raises a -min one
-    set groups {}
-    lassign $ports form objects
-    foreach object $objects {
-      set credit [format %.3f [dict get $credits $side [lindex $object 1]]]
-      dict lappend groups $credit $object
-    }
-    foreach credit [lsort -real [dict keys $groups]] {
-      set adjusted [expr {$side eq "max" ? $value - $credit : $value + $credit}]
-      lappend lines "$command [join $flags { }] -$side [format %.3f $adjusted] [object_text [dict get $groups $credit]]"
-    }
+    lappend lines "$command [join $flags { }] -$side $value [argument_text $ports]"
   }
   return $lines
 }
