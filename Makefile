@@ -271,7 +271,8 @@ $(VIEWS)/clock_report.txt: $(VIEW_PNR)/$(VIEW_STAGE).odb
 
 # Every view is read back from a copy in a folder of its own, with the kit's
 # libraries alone. Each SDC is then timed at its corner, after the flow's own
-# SDC in a session of the same kind, and the worst slacks must agree. Each
+# SDC in a session of the same kind, and the worst slacks and those of every
+# port group, without the clock reconvergence credit, must agree. Each
 # model is then timed in a wrapper with that SDC and its derate, as the top
 # reads it, and set beside the flat timing at SS, TT and FF. The fast model
 # must have the fast clock-to-output. With the port bounds, rst_n is then

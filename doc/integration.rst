@@ -93,8 +93,10 @@ files (every loaded net annotated), the LEF and the three models, each with the
 1,742 signal ports of the pin list. Each SDC is then loaded in a session of
 its own at its corner, on the netlist and SPEF of the copy. It must hold only
 constraints with literal values, no ``source`` of any file may succeed, and
-its worst setup and hold slack must equal those of the flow's SDC in a
-session of the same kind. The clock-to-output of the models must grow from FF
+its worst setup and hold slack, and those of every port group, must equal
+those of the flow's SDC in a session of the same kind. Both are timed
+without the clock reconvergence credit, which the flow's reference pin earns
+on output paths and the delivered file must not carry (section 7). The clock-to-output of the models must grow from FF
 to TT to SS. Each model is then timed at its corner as section 8 tells the
 top to read it, and no arc may be optimistic against flat timing by more than
 2 ps.
@@ -335,7 +337,10 @@ counted from the mean are unchanged.
 
 The read-back check times every delivered file on the netlist and SPEF of the
 copy, after the flow's own file in a session of the same kind. The table gives
-the worst slack of both, from ``make views`` in R16. The flow's
+the worst slack of both with the credit, from ``make views`` in R16, when the
+check compared them so. On the grade's database of run R23 an output path is
+the worst at TT, so the two differ there by the credit (158.7 against
+161.6 ps), and the check now compares them without it. The flow's
 file was read with its drivers, as sign-off reads it, so these figures differ
 from those of the model sessions in ``amo_proxy_*.timing.rpt``, which have none.
 

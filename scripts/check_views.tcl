@@ -332,6 +332,12 @@ if {[info exists ::env(VIEWS_SDC)]} {
     "host_* out" {} [get_ports -quiet -filter "direction == output" host_*] \
     "scan_out"   {} [get_ports -quiet scan_out*]]
 
+  # The flow's reference pin lets the timer credit the clock reconvergence
+  # pessimism that an output path shares with the reference register, which
+  # the delivered file does not carry, as it must not for the top. Both files
+  # are therefore timed with that credit off, so that the comparison sees
+  # the constraints alone, and every group must then agree.
+  sta::set_crpr_enabled 0
   set slacks [dict create \
     setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
     hold  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
@@ -341,6 +347,7 @@ if {[info exists ::env(VIEWS_SDC)]} {
       dict set slacks "$name $label" [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}]
     }
   }
+  sta::set_crpr_enabled 1
   file mkdir $results
   set handle [open $results/${kind}_${mode}_$corner.txt w]
   dict for {key value} $slacks {
@@ -369,23 +376,21 @@ if {[info exists ::env(VIEWS_SDC)]} {
     set own [dict get $slacks $side]
     set theirs [dict get $reference $side]
     verdict "$side slack $mode $corner" [expr {abs($own - $theirs) < 0.01}] \
-      [format "delivered %.1f ps, flow %.1f ps" $own $theirs]
+      [format "delivered %.1f ps, flow %.1f ps, without the credit" $own $theirs]
   }
 
-  puts ""
-  puts [format "%-12s %-6s %12s %12s %10s" "ports" "check" "flow, ps" "delivered" "change"]
   foreach {name from to} $groups {
     foreach side {setup hold} {
       set own [dict get $slacks "$name $side"]
       set theirs [dict get $reference "$name $side"]
       if {$own eq "untimed" || $theirs eq "untimed"} {
-        puts [format "%-12s %-6s %12s %12s" $name $side $theirs $own]
+        verdict "$name $side $mode $corner" [expr {$own eq $theirs}] "delivered $own, flow $theirs"
       } else {
-        puts [format "%-12s %-6s %12.1f %12.1f %+10.1f" $name $side $theirs $own [expr {$own - $theirs}]]
+        verdict "$name $side $mode $corner" [expr {abs($own - $theirs) < 0.01}] \
+          [format "delivered %.1f ps, flow %.1f ps" $own $theirs]
       }
     }
   }
-  puts ""
 
   # ---------------------------------------------------------------------------
   # Port timing of the netlist, for the comparison with the timing models
