@@ -2,28 +2,36 @@
 amo_proxy: Releases
 =====================================
 
-Release 1.2 of the remote atomics proxy adds the 1.1 GHz grade
+Release 1.2 of the remote atomics proxy added the 1.1 GHz grade
 ``amo_proxy_1100``, the function of release 1.1 synthesized and laid out
-afresh at 909 ps in the outline, pins and pin order of the 1.0 GHz part. Its
-figures come from the runs R18 to R21. The grade passed its whole sign-off
-with ``--record`` (run R19) and under the release bars from a fresh clone of
-commit 3456218 (run R21), each with SIGNOFF PASS (section 3). Releases 1.1 (commit
-476d0b1, section 5) and 1.0 (commit a218404, section 6) are unchanged and
-stay buildable from the same tree. A clone of the repository holds no tags,
-so each release is named by its commit.
+afresh at 909 ps in the outline, pins and pin order of the 1.0 GHz part.
+Release 1.2.1 is the same grade with its own completion builder, which keeps
+every host write within 7 cycles of its read response while responses
+arrive in consecutive cycles (*amo_proxy: Block Implementation Plan*,
+section 11.6). Releases 1.0, 1.1 and 1.2 can exceed that bound and keep
+their layouts as released (section 4). The figures of 1.2 come from the runs
+R18 to R21, those of 1.2.1 from run R23 on commit 1d704be (section 3).
+Releases 1.1 (commit 476d0b1, section 5) and 1.0 (commit a218404, section 6)
+are unchanged and stay buildable from the same tree. A clone of the
+repository holds no tags, so each release is named by its commit.
 
 1. Contents
 ===========
 
-The grade adds the files below to the tree of 1.1. It reads the 1.1 copy of
-the sources that make writes into ``build/eco/src``, and changes no RTL.
+The grade adds the files below to the tree of 1.1. It reads its own copy of
+the sources, which make writes into ``build/grade/src`` from the 1.1 copy in
+``build/eco/src`` and the grade's two patches.
 
 =================================  ==============================================
 File or folder                     Content
 =================================  ==============================================
 ``sdc/amo_proxy_1100_func.sdc``    functional constraints at 909 ps
-``grade/design.json``              the 1.1 copy of the sources and bench, with
-                                   the clock at 0.909 ns
+``grade/design.json``              the grade's copy of the sources and bench,
+                                   with the clock at 0.909 ns
+``grade/rtl.patch``                the completion builder of release 1.2.1
+``grade/tb.patch``                 the bench cases of release 1.2.1
+``grade/faults/``                  two planted faults made again for the
+                                   grade's copy
 ``grade/pins.csv``                 die and pin shapes of the 1.1 final DEF,
                                    written by ``scripts/pin_table.tcl``
 ``grade/grade.mk``                 the ``grade-*`` targets, the pin table and
@@ -68,6 +76,38 @@ Target                         Result
 
 3. Sign-off
 ===========
+
+Release 1.2.1 is signed off by run R23, ``make grade-signoff THREADS=8
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on the layout of commit 1d704be.
+When the session landed its port audit, goals, faults and record had not
+ended, so the run gave no verdict and release 1.2.1 is not yet signed off.
+Every check that had ended passed: lock, size, structure, design, equiv,
+placement, grid, frozen, lvs, rtl, crossings, macros, power, coverage, bench,
+ir, routing, parasitics, electrical, slack, corners, gatesim, drc and
+mutants (28 of 30 and 17 of 20). The faults check, run alone on the same
+database, caught 13 of 13. The own checks passed but for the utilization
+of the shares check, their bad cases failed as they must, and the grade's
+views passed their check with the models' most optimistic arc at +0.7 ps.
+The table gives the main figures.
+
+==========================================  ======================================
+Figure                                      R23
+==========================================  ======================================
+Setup, func at SS, TT, FF                   +33.1, +161.5, +231.6 ps
+Hold, func at SS, TT, FF                    +24.4, +16.3, +9.5 ps
+Setup, shift at SS, TT, FF                  +469.7, +482.9, +486.8 ps
+TNS, every mode and corner                  0
+Clock insertion at SS (clock report)        231.7 to 307.4 ps
+Skew across flops at SS (clock report)      26.0 ps
+Port registers from their mean              10.2 ps (clock report)
+Hold buffers, SLVT cells                    4.98% of cell area, 7.00% of cells
+Utilization (shares check)                  62.00%, over the project's 60%
+Cells at synthesis                          69,003
+IR drop, VDD and VSS (estimate)             1.03%, 1.09%
+Write latency, response_stream              4 cycles, 2,400 writes
+==========================================  ======================================
+
+Release 1.2, the grade as first released, is signed off by the runs below.
 
 Run R21, ``make release THREADS=8 SIGNOFF_JOBS=4`` from a fresh clone of
 commit 3456218 with an empty environment and an empty build folder, is the
@@ -114,14 +154,31 @@ are ``runs/r18_grade_first_layout.rst``, ``runs/r19_grade_signoff.rst``,
 ===================
 
 The weaknesses of 1.1 (section 5.4) stand for the grade too, except that the
-ECO's loss of setup slack is gone and the worst slew is 0.228 of 0.32 ns. The
-grade adds these.
+ECO's loss of setup slack is gone. The grade adds these.
 
-- ``make signoff`` was run as its parts in run R22, beside the release run:
-  1.0 ended in SIGNOFF PASS, and 1.1 had passed 22 checks when the session
-  had to land, with drc, mutants, the port audit, faults, goals and record
-  still running. Its last whole sign-off is run R17, on the same database
-  and configuration.
+- Releases 1.0, 1.1 and 1.2 can send a host write long after its read
+  response while read responses arrive in nearly every cycle, with
+  ``host_wr_ready`` high and completion credits held (design review,
+  finding CB-1). In the bench case ``response_stream`` on the 1.1 RTL one
+  write left 151 cycles after its response (run R23). Their layouts are
+  kept as released. Release 1.2.1 carries the mend, and its grade also
+  drops into a 1.0 GHz slot.
+- The grade of 1.2.1 uses 62.00% of the released core against the
+  project's bound of 60%, listed in ``tb/pending``. The counter queue of 256
+  entries and the owed vector of 256 bits add 2,695 registers.
+- The counter queue of 1.2.1 never fills in any run, so its allocation gate
+  is exercised by no test, and the ALU can still wait for a cycle with
+  credits held after a stretch without credits has filled the completion
+  FIFO (design review, findings CB-3 and CB-4).
+- ``make signoff`` was run as its parts. Run R22 signed off 1.0 and run R24
+  1.1, each with SIGNOFF PASS. Run R23 of the grade of 1.2.1 had not ended
+  when the session landed.
+- The mutants that survived R23's draw: 18 (one bit of the owed vector
+  never picked), 21 (a saved read matched against another bank's write
+  buffer), 95 (the counter queue's room held high), 104 (survivor 105 of
+  1.1) and 107 (the free-list spill enable inverted). The tracker capacity
+  check of commit cf1b228 kills 18, planted by hand; the others have no
+  test that kills them yet.
 - The SRAM power basis at 1.1 GHz is the 1.0 GHz figure scaled with the
   clock, and its access rates come from the workload run of the 1.0 RTL,
   which the 1.1 change does not alter.
