@@ -73,13 +73,13 @@ reason = "edge port reset, asserted asynchronously and released through reset_sy
 # instance's own view power, so each figure below is the least that lifts
 # every instance of the cell to its basis. Written by `make grade-sram-power`
 # from the measured rates and the views' power of the grade's power run
-# on its first layout.
+# on the layout of run R23.
 [power]
 mode     = "func"
 workload = "test=workload"
 
 [power.macro_mw]
-fakeram7_64x256 = 0.094
+fakeram7_64x256 = 0.095
 fakeram_256x64  = 0.142
 fakeram7_256x32 = 0.141
 
