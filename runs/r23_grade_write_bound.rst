@@ -153,6 +153,14 @@ stream after this run had started (commit cf1b228), kills 18 when it is
 planted by hand. A saved read is granted only when its bank's write buffer
 is empty, so 21 may be equivalent, which no proof has shown.
 
+The SRAM power check, run on R23's power report after the command's power
+check, found RQF0 counting 3.240 mW against its basis of 3.240 mW and
+failed, because the figure of ``fakeram7_64x256`` (0.094 mW) had been
+derived from R19's layout. The derivation on R23's power run gives
+0.095 mW, which the configuration now holds, and the check then passes
+with RQF0 at 3.241 mW, its bad case failing as it must. R23's own power
+run used 0.094 mW.
+
 5. Views
 ========
 
