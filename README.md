@@ -53,8 +53,10 @@ the project's 60%), every bad case failed as it must, and the grade's
 hand-off views passed their check as commit 903cf23 makes it
 ([runs/r23_grade_write_bound.rst](runs/r23_grade_write_bound.rst)). Commit
 cf1b228 then added a tracker capacity check to the grade's bench, which
-passed every run in the simulator; R23 ran the bench of 1d704be. Later
-commits change only documents and run records.
+passed every run in the simulator; R23 ran the bench of 1d704be. The SRAM
+power check on R23's power report passes with the figure of
+`fakeram7_64x256` derived again from that run (0.095 mW, commit 198d62b).
+Later commits change only documents and run records.
 
 ## Targets and results
 
