@@ -79,13 +79,9 @@ Target                         Result
 
 Release 1.2.1 is signed off by run R23, ``make grade-signoff THREADS=8
 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on the layout of commit 1d704be.
-When the session landed its port audit, goals, faults and record had not
-ended, so the run gave no verdict and release 1.2.1 is not yet signed off.
-Every check that had ended passed: lock, size, structure, design, equiv,
-placement, grid, frozen, lvs, rtl, crossings, macros, power, coverage, bench,
-ir, routing, parasitics, electrical, slack, corners, gatesim, drc and
-mutants (28 of 30 and 17 of 20). The faults check, run alone on the same
-database, caught 13 of 13. The own checks passed but for the utilization
+The sign-off command ended in SIGNOFF PASS with 30 checks passed, mutants
+28 of 30 and 17 of 20 and faults 13 of 13, and record not applicable, since
+the run wrote the grade's rows of ``runs/signoff.csv``. The own checks passed but for the utilization
 of the shares check, their bad cases failed as they must, and the grade's
 views passed their check with the models' most optimistic arc at +0.7 ps.
 The table gives the main figures.
@@ -171,8 +167,8 @@ ECO's loss of setup slack is gone. The grade adds these.
   credits held after a stretch without credits has filled the completion
   FIFO (design review, findings CB-3 and CB-4).
 - ``make signoff`` was run as its parts. Run R22 signed off 1.0 and run R24
-  1.1, each with SIGNOFF PASS. Run R23 of the grade of 1.2.1 had not ended
-  when the session landed.
+  1.1 and run R23 the grade of 1.2.1, each with SIGNOFF PASS. The release
+  run of 1.2.1 (``make release`` from a fresh clone) has not been made.
 - The mutants that survived R23's draw: 18 (one bit of the owed vector
   never picked), 21 (a saved read matched against another bank's write
   buffer), 95 (the counter queue's room held high), 104 (survivor 105 of

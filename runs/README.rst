@@ -247,7 +247,7 @@ its cause and fix, is in the file named in the last column.
      - r22_signoff_1_0_1_1.rst
    * - R23
      - 1d704be
-     - grade with its own completion builder, layout and sign-off with --record: every check that ended passed, no verdict at landing (port audit, goals, faults and record running); faults alone 13 of 13
+     - grade with its own completion builder, layout and sign-off with --record: SIGNOFF PASS, 30 passed, faults 13 of 13; own shares check fails on utilization 62.00%
      - +33.1 (sign-off)
      - 0
      - +9.5 (sign-off)

@@ -97,11 +97,11 @@ violation and timing was met at every corner.
 4. Sign-off
 ===========
 
-The sign-off started at 21:28 (UTC). When the session landed, every check
-of the command that had ended had passed, and the port audit (sdc,
-constrained, exceptions and clocks), goals, faults and record were still
-running, so the run gave no verdict. The faults check, run alone on the same
-database with ``signoff run --only faults``, caught 13 of 13.
+The sign-off started at 21:28 (UTC) and ended at about 01:05 in SIGNOFF
+PASS, 30 passed, with record not applicable because the run wrote the
+grade's rows of ``runs/signoff.csv``. The port audit took 155 minutes. The
+faults check, also run alone on the same database, caught 13 of 13 there as
+well. The make target exited 2 on the own shares check's utilization.
 
 .. code-block:: text
 
@@ -124,7 +124,10 @@ database with ``signoff run --only faults``, caught 13 of 13.
    PASS  slack        42 of 42 items passed, 1992 s
    PASS  drc          3 of 3 items passed, 3488 s
    PASS  mutants      2 of 2 items passed, 3880 s
-   PASS  faults       13 of 13 items passed, 919 s      (the check alone)
+   PASS  clocks       10 of 10 items passed, 11404 s
+   PASS  sdc          20 of 20 items passed, 11405 s
+   PASS  faults       13 of 13 items passed, 982 s
+   SIGNOFF PASS amo_proxy_1100: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 The table sets the figures beside those of release 1.2 (runs R19 and R21).
 
@@ -142,6 +145,8 @@ Hold buffers, SLVT cells                    4.98%, 7.00%            5.98%, 6.81%
 Utilization (shares check)                  62.00%                  58.59%
 IR drop, VDD and VSS (estimate)             1.03%, 1.09%            0.92%, 0.85%
 Mutants, all and control                    28 of 30, 17 of 20      30 of 30, 19 of 20
+Skew and port registers (sign-off)          27.4 ps, 11.2 ps        34.5 ps, 15.3 ps
+Power at TT, workload (estimate)            89.5 mW, 52.6 of SRAMs  84.1 mW, 52.6 of SRAMs
 ==========================================  ======================  ======================
 
 The mutants that survived are 18 (one bit of the owed vector never picked

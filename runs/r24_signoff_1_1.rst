@@ -1,6 +1,6 @@
-==============================================
+================================================
 R24: Whole Sign-off of Release 1.1 From the Tree
-==============================================
+================================================
 
 This run is ``make eco-signoff THREADS=8 SIGNOFF_JOBS=4`` on a new machine
 with an empty build folder, started at 20:35 (UTC) on the working tree of

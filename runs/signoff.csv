@@ -18,19 +18,19 @@ amo_proxy,wire_length_um,907473
 amo_proxy_1100,bench_cycles_per_atomic,2
 amo_proxy_1100,bench_steady_end_ns,5122.7
 amo_proxy_1100,bench_steady_start_ns,1123.1
-amo_proxy_1100,cell_area_um2,10518.4
+amo_proxy_1100,cell_area_um2,12347.8
 amo_proxy_1100,core_area_um2,53774.8
 amo_proxy_1100,die_area_um2,55854.7
 amo_proxy_1100,excepted_endpoints,72
 amo_proxy_1100,exceptions,10
-amo_proxy_1100,hold_slack_ns,0.007754
+amo_proxy_1100,hold_slack_ns,0.009488
 amo_proxy_1100,max_delays_ns,0.95
 amo_proxy_1100,period_ns,0.909
-amo_proxy_1100,power_mw,84.1362
-amo_proxy_1100,setup_slack_ns,0.036112
-amo_proxy_1100,synth_cells,57951
-amo_proxy_1100,timed_endpoints,61848
-amo_proxy_1100,wire_length_um,905419
+amo_proxy_1100,power_mw,89.4693
+amo_proxy_1100,setup_slack_ns,0.033116
+amo_proxy_1100,synth_cells,69003
+amo_proxy_1100,timed_endpoints,72630
+amo_proxy_1100,wire_length_um,982068
 amo_proxy_eco,bench_cycles_per_atomic,2
 amo_proxy_eco,bench_steady_end_ns,5635.5
 amo_proxy_eco,bench_steady_start_ns,1235.5

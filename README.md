@@ -39,15 +39,13 @@ and pin order of the 1.0 GHz part and meets 909 ps, so it also drops into a
 and its scripts are still built for release 1.1.
 
 Run R23 is the layout of commit 1d704be and its whole sign-off, `make
-grade-signoff` with `--record`, started at 21:28 UTC. When the session
-landed, the sign-off command had passed every check that had ended: lock,
-size, structure, design, equiv, placement, grid, frozen (ports, pins, pin
-order and outline of 1.1), lvs, rtl, crossings, macros, power, coverage,
-bench (15 of 15), ir, routing, parasitics, electrical, slack (42 of 42),
-corners, gatesim, drc and mutants; antenna has no rules in the kit. Its
-port audit (sdc, constrained, exceptions, clocks), goals, faults and record
-had not ended, so **R23 gave no verdict, and release 1.2.1 is not signed
-off**. The faults check alone (`signoff run --only faults`) caught 13 of 13.
+grade-signoff` with `--record`, started at 21:28 UTC. The sign-off command
+ended in **SIGNOFF PASS** with 30 checks passed, among them frozen (ports,
+pins, pin order and outline of 1.1), slack (42 of 42), clocks, bench (15 of
+15), mutants and faults (13 of 13); antenna, rebuilt and levels had nothing
+to judge, and record was not applicable because the run wrote the grade's
+rows of `runs/signoff.csv`. The `make` target failed on the own shares
+check alone (utilization 62.00% against the project's 60%).
 The own checks passed except the shares check's utilization (62.00% against
 the project's 60%), every bad case failed as it must, and the grade's
 hand-off views passed their check as commit 903cf23 makes it
@@ -71,9 +69,9 @@ power are estimates.
 | Setup, func and shift at SS, TT and FF | met | func SS +33.1, TT +161.5, FF +231.6 ps; shift SS +469.7 ps; TNS 0 everywhere | func SS +36.1, TT +162.4, FF +230.0 ps; shift SS +468.1 ps | sign-off slack, 42 of 42 |
 | Hold, func and shift at SS, TT and FF | met | SS +24.4, TT +16.3, FF +9.5 ps | SS +22.5, TT +15.6, FF +7.8 ps | sign-off slack |
 | Clock insertion, flops and SRAM pins | at most 350 ps | 231.7 to 307.4 ps at SS | 220.1 to 303.8 ps | clock report |
-| Skew across flops | at most 80 ps | 26.0 ps at SS; sign-off clocks check not ended at landing | 38.5 ps; sign-off 34.5 ps | clock report; sign-off |
-| Port registers | within 30 ps of their mean | 10.2 ps at SS; sign-off clocks check not ended at landing | 17.2 ps; sign-off 15.3 ps | clock report; sign-off clocks |
-| Clock-pin slew at TT | at most 60 ps | clocks check not ended at landing | 43.6 ps | sign-off clocks |
+| Skew across flops | at most 80 ps | 26.0 ps at SS; sign-off 27.4 ps | 38.5 ps; sign-off 34.5 ps | clock report; sign-off |
+| Port registers | within 30 ps of their mean | 10.2 ps at SS; sign-off 11.2 ps | 17.2 ps; sign-off 15.3 ps | clock report; sign-off clocks |
+| Clock-pin slew at TT | at most 60 ps | 43.4 ps | 43.6 ps | sign-off clocks |
 | SRAM clock offset (plan) | 35 to 65 ps early | 45.1 to 56.5 ps early | 45.3 to 53.5 ps early | clock report |
 | Hold buffers | under 10% of cell area | 4.98% | 5.98% | shares |
 | SLVT cells | at most 25% | 7.00% | 6.81% | shares |
@@ -86,12 +84,12 @@ power are estimates.
 | Timing models against flat timing | no arc optimistic by more than 2 ps, at SS, TT and FF | at most +0.7 ps (views of R23's database) | at most +0.7 ps | views' check |
 | Throughput, distinct lines, L = 56 | at most 2.0 cycles per atomic | 2.00 | 2.00 | sign-off bench, goals |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | no line or branch uncovered; 28 of 30 and 17 of 20 (survivors 18, 21, 95, 104, 107) | 100% lines and branches; 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| Planted faults | each caught | 13 of 13 (the faults check alone) | 13 of 13 | sign-off faults |
+| Planted faults | each caught | 13 of 13 | 13 of 13 | sign-off faults |
 | Scan chains | every chain shifts | 16 chains, 16,124 flops, 1,056 cycles | 16 chains, 13,429 flops, 888 cycles | scan flush |
 | Reset | no control output unknown | pass on the grade's RTL and netlist | pass | reset check |
 | Outline | 298.944 x 186.840 um | 55,854.7 um2; 62.00% utilization, over the project's bound of 60% | 55,854.7 um2; 58.59% | sign-off goals; shares |
 | Cells at synthesis | at most 100,000 | 69,003 | 57,951 | sign-off size |
-| Power at TT on the workload | reported | check passed; the figure is written at the end of the run, which had not come at landing | 84.1 mW, 52.6 mW of it SRAMs (estimate) | sign-off power |
+| Power at TT on the workload | reported | 89.5 mW, 52.6 mW of it SRAMs (estimate) | 84.1 mW, 52.6 mW of it SRAMs (estimate) | sign-off power |
 
 ## Status
 
@@ -103,8 +101,8 @@ Closed at 1.2.1:
   the review of the change with its one fault mended and covered by a new
   case in credit_trickle ([doc/design_review.rst](doc/design_review.rst),
   section 6), the two planted faults that the change rewrote made again
-  for the grade's copy, and the layout of run R23 with every check of its
-  sign-off that ended before the session landed.
+  for the grade's copy, and the layout of run R23 with its sign-off,
+  SIGNOFF PASS (30 passed).
 - The whole sign-off of 1.1 from this tree: `make eco-signoff` ended in
   SIGNOFF PASS, 31 passed, record 18 of 18 and faults 13 of 13, with the
   own checks passing and their bad cases failing
@@ -126,12 +124,10 @@ Closed at 1.2.1:
 
 Open:
 
-- The verdict of release 1.2.1. R23's port audit, goals and record had not
-  ended when the session landed, so the grade's runs/signoff.csv rows are
-  still R19's and 1.2.1 has no SIGNOFF PASS. The next step is `make
-  grade-signoff SIGNOFF_FLAGS=--record` alone (about three hours, most of it
-  in the port audit, which took over 2 hours in R23 before landing), then
-  `make release` from a fresh clone.
+- The release run of 1.2.1: `make release` from a fresh clone has not been
+  run. It will fail on the shares check's utilization (below) unless that
+  bound is settled, and the capacity check of cf1b228 and the SRAM figure
+  of 198d62b came after R23 started.
 - Mutant survivors of R23's draw. Survivor 18 (one bit of the owed vector
   never picked) is killed by the tracker capacity check that commit cf1b228
   adds to the response stream, after R23 had started, in the simulator and
