@@ -118,9 +118,10 @@ Closed at 1.2.1:
   which the delivered SDC rightly lacks, so the check (from commit 903cf23)
   now times both SDCs without that credit and compares every port group
   ([doc/integration.rst](doc/integration.rst), section 7).
-- CI with the grade's copy: `.ci/run` passed 9 of 9 steps on commit 9018642
-  in a fresh clone with an empty environment, in 17 minutes 14 seconds at 4
-  threads beside two sign-off runs.
+- CI with the grade's copy: `.ci/run` passed 9 of 9 steps in a fresh clone
+  with an empty environment at 4 threads beside sign-off runs, on commit
+  9018642 in 17 minutes 14 seconds and on commit 12f07bf (with the capacity
+  check) in 16 minutes 28 seconds.
 
 Open:
 
